@@ -1,0 +1,208 @@
+Floorplan
+=========
+
+The block is one flat rectangle at 1.5:1, with the 16 queue banks in two rows
+along the north and south edges, the ingress FIFOs at the west edge, the
+distributor's calendar banks at the east edge and logic in the channels
+between them. Data enters at the west, crosses the queue and leaves at the
+east, next to the SONET mapper. The floorplan is built by
+``flow/floorplan.tcl``, which finds every macro, port and clock cell by query,
+so it follows the netlist when the RTL changes. ``make floorplan`` rebuilds it
+and ``make check-floorplan`` holds the placed design to it.
+
+Outline
+-------
+
+The outline is derived from the synthesized cell count each time the
+floorplan is built. Each standard cell is counted at 0.2 um2, which leaves
+room for the growth from the scan swap and for about five hold buffers on each
+SRAM input, and the macros are counted at their own area.
+
+=======================================  ======================
+Figure                                   Value
+=======================================  ======================
+Standard cells after synthesis           91,628
+Cell area at 0.2 um2 a cell              18,326 um2
+Macro area (23 macros)                   25,351 um2
+Core area at 53% utilization             82,412 um2
+Core, width by height                    351.648 x 234.360 um
+Die, with 1.08 um margin                 353.808 x 236.520 um
+Utilization of real cells, floorplan     48.6%
+Utilization of real cells, placed        50%
+=======================================  ======================
+
+The core height is rounded to whole rows (0.27 um) and the width to whole
+sites (0.054 um). The real cells are smaller than the estimate, so the
+utilization at the floorplan is 48.6%, and it rises as timing and hold repair
+add cells. The cell count is nearly twice the first estimate of 50,000, so
+the core is larger than the 316 x 211 um first planned.
+
+Regions
+-------
+
+==========================  ================================  =======================================================
+Region                      Place (um)                        Contents
+==========================  ================================  =======================================================
+South bank row              x 47.6 to 266.3, y 1.1 to 85.1    banks 0 to 7 in four facing pairs (MY, R0)
+North bank row              x 47.6 to 266.3, y 151.4 to top   banks 8 to 15 in four facing pairs (R180, MX)
+Pair channels               12 um inside each pair            bank address, write and read registers, hold buffers
+Central channel             y 85.1 to 151.4                   write and read buses, scheduler, clock trunk
+Keep-out                    x 95 to 120, y 174.44 to 199.44   process and thermal monitor, no cells, rows or M1 to M4
+West edge                   x 13.1 to 21.4, mid-height        three ingress FIFOs (MY), fabric logic west of them
+Descriptor column           x 271.3 to 279.7                  descriptor table (R0), VCG FIFO memory below it (MY)
+East edge                   x 336.0 to 352.7                  calendar banks, R0 below and MX above the middle
+==========================  ================================  =======================================================
+
+Every macro has its pins on M4 along its left edge, with the clock pin at the
+top end. The orientations follow from that. In each pair the west bank is
+mirrored, so that both banks' pins face the shared 12 um channel. The north
+row is flipped upside down, so that every bank's clock pin sits at the end
+nearest the central channel, where the clock trunk runs. The ingress FIFOs are
+mirrored so that their pins face east, towards the line side of the ingress.
+The calendar banks face west, and the upper one is flipped so that both clock
+pins sit at the middle of the east edge, next to the clk_line pin.
+
+The banks are placed around the keep-out. The first north pair ends 2 um west
+of it and the second starts 2 um east of it, and the other pairs follow 4 um
+apart. The south row takes the same columns, so the pair channels line up
+across the central channel. The keep-out sits 23 um above the lower edge of the
+north row, where the plan placed it. If the power map moves the hot spot, you
+change ``KEEPOUT_X`` and ``KEEPOUT_ROW_OFFSET`` in ``flow/config.mk`` and the
+bank pairs are placed around the new site.
+
+The rows are cut one row beyond the keep-out at its top and bottom. A rail
+left on the keep-out's edge would have no via to the straps, because the vias
+would fall into the M1 to M4 blockage.
+
+The calendar banks leave a 10 um gap at the middle of the east edge. The
+clk_line root mux is fixed in that gap, next to the pin, and the clk_fab root
+mux is fixed next to its pin at the middle of the west edge. This keeps the
+tree builder from buffering the wire between the pin and the mux.
+
+Pins
+----
+
+===========  ==============================================================  ======
+Edge         Ports                                                           Layer
+===========  ==============================================================  ======
+West         ``s_axis_*``, ``fab_credit_*``, ``rst_fab_n``, ``clk_fab`` at    M4
+             mid-edge
+East         ``map_*``, ``rst_line_n``, ``clk_line`` at mid-edge              M4
+North        ``cfg_*``, ``clk_cfg``, ``rst_cfg_n``                           M5
+South        ``scan_in[*]``, ``scan_out[*]``, ``scan_clk``, ``scan_en``,     M5
+             ``test_mode``
+===========  ==============================================================  ======
+
+The pins keep 5 um clear of the corners. The supply pins are the M8 and M9
+straps, which the chip grid connects to.
+
+Power grid
+----------
+
+The grid in ``flow/pdn.tcl`` runs from the M1 and M2 rails to straps on M9.
+
+=====  ========  ========  ==========  ==========================
+Layer  Width     Pitch     Direction   Use
+=====  ========  ========  ==========  ==========================
+M1     0.018     0.54      horizontal  rails along the rows
+M2     0.018     0.54      horizontal  rails along the rows
+M5     0.12      5.4       vertical    straps, also over the macros
+M6     0.288     5.4       horizontal  straps
+M7     0.544     10.8      vertical    straps
+M8     1.6       21.6      horizontal  straps and supply pins
+M9     1.6       21.6      vertical    straps and supply pins
+=====  ========  ========  ==========  ==========================
+
+The M5 straps cross the macros and reach their M4 supply pins by vias. The
+vias between M6 and M7 are cut at a 0.078 um pitch and those between M8 and M9
+at 0.114 um, because the default via arrays break the kit's spacing rules. The
+kit gives M8 and M9 no resistance, so the flow sets 8.4e-3 and 8.9e-3 ohm a
+square for them, or the drop analysis stops. The static drop has not been
+analysed yet.
+
+Scan
+----
+
+Every flop is swapped for the scan flop of the same edge, size and flavour
+(DFFHQNx1 to SDFHx1 and so on) right after the floorplan, because ASAP7's
+scan flops have no asynchronous pins and the synthesis uses only flops with a
+scan twin. After a first global placement the flops are stitched by place into
+ten chains.
+
+Each chain stays within one clock domain. Every domain gets one chain, and the
+other chains go to the domain with the most flops per chain. The flops of a
+domain are cut into columns by x, one column a chain, and each chain runs up
+the west half of its column and down the east half, so that it starts and ends
+near the south edge. A chain never ends on a synchronizer's first stage (a flop
+fed from a port or from another domain). The chains are numbered by the order
+of the ``scan_in`` pins along the south edge.
+
+=======  ========  =====
+Chains   Domain    Flops
+=======  ========  =====
+1        clk_fab   1,111
+1        clk_cfg   92
+8        clk_line  2,181 or 2,182
+=======  ========  =====
+
+Each chain output passes an AND gate with ``scan_en``, so that ``scan_out``
+stays low outside shift, as the RTL's tie does. ``scan_en`` gets a buffer tree
+from the design repair. Note that the timing repair may put inverters into a
+chain, so a shift simulation must follow the polarity of the placed netlist.
+
+Trial clock tree
+----------------
+
+A trial tree is built on the first placement to check the insertion budget.
+It uses SLVT buffers, keeps the regional gates and root muxes as
+instantiated, and prices clock wires on M5. The figures are at the slow
+corner with 5% derates.
+
+===========  ==================  =========  =========
+Clock        Insertion (ps)      Skew (ps)  Limit
+===========  ==================  =========  =========
+clk_line     402.1 to 417.1      15.0       350, 80
+clk_fab      172.7 to 177.1      4.4        350, 80
+clk_cfg      203.4 to 204.5      1.1
+===========  ==================  =========  =========
+
+The regional gates' clock pins arrive at 130 ps (queue), 190 ps (ingress),
+202 ps (encapsulator) and 205 ps (distributor). Under the queue's gate the
+tree is six buffers deep, because the queue's registers spread over the whole
+width of the bank rows. clk_line is about 65 ps over its insertion limit, and
+the same tree on earlier versions of the RTL came to 373 and 383 ps, so the
+tree builder alone will not meet the limit. The trunk along the central
+channel has to be built by hand on M6 and M7, with the gates placed on it and
+each region's tree kept shallow.
+
+Placed timing
+-------------
+
+After placement, at the slow corner with 5% derates and the constraints'
+uncertainty, with ideal clocks and no timing repair:
+
+=========  ==================  =====================================================================
+Clock      Worst setup slack   Worst path
+=========  ==================  =====================================================================
+clk_line   -143.4 ps           ``u_queue.low_stage3`` to ``u_encap.e5_compact``
+clk_fab    +66.9 ps            ``u_ingress_fab.last_grant`` to ``u_ingress_fab.fab_credit_desc``
+clk_cfg    +1711.3 ps          ``u_regs.u_port.cfg_rdata`` to the ``cfg_rdata`` pins
+=========  ==================  =====================================================================
+
+Hold is met before the tree (+18.6 ps). 1,350 clk_line endpoints fail. Apart
+from the queue's read data into the encapsulator, most of them run from the
+distributor's refill state (``read_vcg``, ``flush_vcg``) into the
+encapsulator's context in one cycle, through about 30 gates.
+
+Checks
+------
+
+``make check-floorplan`` reads the floorplan and placed DEF files and the
+settings in ``flow/config.mk``, prints each check as it goes and fails on any
+miss. It checks the width-to-height ratio, the utilization (planned and real),
+the keep-out (no cell, row or M1 to M4 supply shape, blockages on M1 to M4,
+between the first two north pairs), every macro's orientation and edge, every
+signal pin's edge and layer, the clock pins at mid-edge, the supply pins on M8
+and M9, the routing layers, and the chains (one domain each, every scan flop
+on a chain, no chain ending on a synchronizer's first stage, outputs gated and
+enables from ``scan_en``).
