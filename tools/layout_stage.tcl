@@ -1,0 +1,12 @@
+# Layout stage with its end checks
+
+# Judge each stage by what it must reach by then. Timing is reported, not required, before the tree is
+# routed, and the reset synchronizers' first stages are timed by set_max_delay alone, which the timed
+# check does not count, so flow/place.tcl checks endpoints itself.
+switch [file rootname [file tail $::env(LAYOUT_SCRIPT)]] {
+    floorplan { check_run power_grid }
+    place { check_run {placement power_grid} }
+    cts_trial { check_run {placement power_grid clocked} }
+    timing { check_run placement }
+}
+source $::env(LAYOUT_SCRIPT)
