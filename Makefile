@@ -1,0 +1,40 @@
+# rosendale_gfp flow
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+.DELETE_ON_ERROR:
+
+include flow/config.mk
+include tools/tools.mk
+
+SYNTH_SOURCES ?= rtl/rosendale_gfp_pkg.sv $(filter-out rtl/rosendale_gfp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+LAYOUT_SCRIPTS = flow/setup.tcl flow/config.mk constraints/func.sdc tools/tools.mk tools/layout_stage.tcl
+
+.PHONY: synth floorplan place cts-trial early check-floorplan
+
+synth: $(RESULTS_DIR)/synth.v
+floorplan: $(RESULTS_DIR)/2_floorplan.odb
+place: $(RESULTS_DIR)/3_place.odb
+cts-trial: $(RESULTS_DIR)/4_cts_trial.odb
+
+$(RESULTS_DIR)/synth.v: $(SYNTH_SOURCES) tools/synth.tcl constraints/func.sdc
+	@mkdir -p $(RESULTS_DIR)
+	$(SYNTHESIZE) $(RESULTS_DIR) $(SYNTH_SOURCES) 2>&1 | tee $(RESULTS_DIR)/synth.log
+
+$(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/synth.v flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(LAYOUT_SCRIPTS)
+	$(call layout,flow/floorplan.tcl) 2>&1 | tee $(RESULTS_DIR)/2_floorplan.log
+
+$(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_floorplan.odb flow/place.tcl flow/scan.tcl flow/timing.tcl $(LAYOUT_SCRIPTS)
+	$(call layout,flow/place.tcl) 2>&1 | tee $(RESULTS_DIR)/3_place.log
+	STAGE=3_place $(call layout,flow/timing.tcl) 2>&1 | tee $(RESULTS_DIR)/3_place_timing.log
+
+$(RESULTS_DIR)/4_cts_trial.odb: $(RESULTS_DIR)/3_place.odb flow/cts_trial.tcl flow/timing.tcl $(LAYOUT_SCRIPTS)
+	$(call layout,flow/cts_trial.tcl) 2>&1 | tee $(RESULTS_DIR)/4_cts_trial.log
+	STAGE=4_cts_trial $(call layout,flow/timing.tcl) 2>&1 | tee $(RESULTS_DIR)/4_cts_trial_timing.log
+
+early: $(RESULTS_DIR)/3_place.odb
+	signoff run signoff/rosendale_gfp.toml --early $(RESULTS_DIR)/3_place.def
+
+check-floorplan: $(RESULTS_DIR)/3_place.odb
+	python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(RESULTS_DIR)/2_floorplan.def \
+	    --placed $(RESULTS_DIR)/3_place.def --report $(RESULTS_DIR)/floorplan_scan.txt

@@ -1,0 +1,49 @@
+# rosendale_gfp layout settings
+
+export DESIGN_NAME = rosendale_gfp
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export RESULTS_DIR ?= build/flow
+export MACROS = fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
+
+# Cells and layers
+# The kit's sub-unit drives crowd the rows, flops without a scan twin would block the swap, and SLVT is kept for the clock tree.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF* ICG* DHL* DLL* *_ASAP7_75t_SL
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# Floorplan
+export CORE_UTILIZATION = 53
+export CORE_WIDTH_TO_HEIGHT = 1.5
+export CELL_AREA_ESTIMATE = 0.2
+export CORE_MARGIN = 1.08
+export KEEPOUT_X = 95 120
+export KEEPOUT_HEIGHT = 25
+export KEEPOUT_ROW_OFFSET = 23
+export KEEPOUT_HALO = 2
+export BANK_CHANNEL = 12
+export PAIR_GAP = 4
+export FIFO_INSET = 12
+export EAST_GAP = 5
+export MACRO_GAP = 4
+export CLOCK_ENTRY_GAP = 10
+export MACRO_ROWS_HALO = 2
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE = 25
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL = M5
+export PIN_CORNER_AVOIDANCE = 5
+
+# Scan
+export SCAN_CHAINS = 10
+export SCAN_DOMAINS = clk_line clk_fab clk_cfg
+export SCAN_OUT_GATE = AND2x2_ASAP7_75t_R
+
+# Placement
+export PLACE_DENSITY = 0.60
+
+# Clock tree trial
+export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
+export CTS_WIRE_LAYER = M5
+export CTS_MAX_SKEW = 50
