@@ -38,3 +38,8 @@ early: $(RESULTS_DIR)/3_place.odb
 check-floorplan: $(RESULTS_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(RESULTS_DIR)/2_floorplan.def \
 	    --placed $(RESULTS_DIR)/3_place.def --report $(RESULTS_DIR)/floorplan_scan.txt
+
+.PHONY: equiv
+equiv: $(RESULTS_DIR)/3_place.odb
+	@mkdir -p build/equiv
+	tools/equiv.sh build/equiv $(SYNTH_SOURCES) 2>&1 | tee build/equiv/equiv.log

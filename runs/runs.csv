@@ -3,3 +3,5 @@ rtl-flow-1,2026-12-25,place,-142.7,-91727.2,18.0,0.098,not routed,41030,102252
 rtl-cts-trial-1,2026-12-25,cts-trial,-176.5,-135367.7,-17.0,0.098,not routed,41150,102851
 rtl-flow-2,2026-12-25,place,-143.4,-74984.1,18.6,0.099,not routed,40930,101337
 rtl-cts-trial-2,2026-12-25,cts-trial,-181.2,-112914.4,-17.9,0.099,not routed,41048,101863
+rtl-equiv-1,2026-12-25,equiv,,,,,,39295,102827
+rtl-equiv-bad-1,2026-12-25,equiv,,,,,,39295,102827
