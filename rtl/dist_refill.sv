@@ -228,7 +228,13 @@ module dist_refill
       insert_uncovered[v] = new_word[v] & none_ahead & ~covers_tail;
       increment = covers_tail & ~new_word[v];
       decrement = new_word[v] & ~none_ahead & ~covers_tail;
-      ahead_next[v] = ahead[v] + {1'b0, increment} - {1'b0, decrement};
+      if (increment) begin
+        ahead_next[v] = ahead[v] + 2'd1;
+      end else if (decrement) begin
+        ahead_next[v] = ahead[v] - 2'd1;
+      end else begin
+        ahead_next[v] = ahead[v];
+      end
     end
   end
 
@@ -247,12 +253,14 @@ module dist_refill
     end
   end
 
-  // commit of the popped beat
-  logic [NUM_VCG-1:0][3:0] commit_count;
+  // commit of the popped beat, worked out before pop is known
+  logic [NUM_VCG-1:0][4:0] occupancy_popped;
+  logic [NUM_VCG-1:0][4:0] commit_popped;
 
   always_comb begin
     for (int v = 0; v < NUM_VCG; v++) begin
-      commit_count[v] = pop ? q_count[0][v] : 4'd0;
+      occupancy_popped[v] = occupancy[v] - {1'b0, q_count[0][v]};
+      commit_popped[v] = wrap_window({1'b0, commit_pointer[v]} + {2'b00, q_count[0][v]});
     end
   end
 
@@ -270,17 +278,21 @@ module dist_refill
       logic [3:0] fifo_base;
       logic       eligible_hold;
       logic       eligible_picked;
-      occupancy_base = occupancy[v] - {1'b0, commit_count[v]};
+      occupancy_base = pop ? occupancy_popped[v] : occupancy[v];
       fifo_base = fifo_count[v] + {3'b000, write_one[v]};
       pending_next[v] = (pending[v] | lost[v]) & ~flush_one[v];
       flushing_next[v] = (flushing[v] | flush_one[v]) & ~flush_done_one[v];
-      eligible_hold = (occupancy_base <= 5'(SPACE_LIMIT)) & (fifo_base != 4'd0);
-      eligible_picked = ({1'b0, occupancy_base} + 6'd8 <= 6'(SPACE_LIMIT)) & (fifo_base != 4'd1);
+      eligible_hold = (pop ? (occupancy_popped[v] <= 5'(SPACE_LIMIT))
+                           : (occupancy[v] <= 5'(SPACE_LIMIT)))
+                    & (fifo_base != 4'd0);
+      eligible_picked = (pop ? ({1'b0, occupancy_popped[v]} + 6'd8 <= 6'(SPACE_LIMIT))
+                             : ({1'b0, occupancy[v]} + 6'd8 <= 6'(SPACE_LIMIT)))
+                      & (fifo_base != 4'd1);
       eligible_next[v] = (pick[v] ? eligible_picked : eligible_hold)
                        & ~pending_next[v] & ~flushing_next[v] & ~flush_done_one[v];
       occupancy_next[v] = pick[v] ? occupancy_base + 5'd8 : occupancy_base;
       fifo_next[v] = pick[v] ? fifo_base - 4'd1 : fifo_base;
-      commit_next[v] = wrap_window({1'b0, commit_pointer[v]} + {2'b00, commit_count[v]});
+      commit_next[v] = pop ? commit_popped[v] : commit_pointer[v];
     end
   end
 
@@ -303,9 +315,14 @@ module dist_refill
       eligible <= eligible_next;
       for (int v = 0; v < NUM_VCG; v++) begin
         logic [2:0] offset;
+        logic [4:0] kept;
         logic [1:0] rewound;
-        offset = commit_next[v][2:0];
-        rewound = 2'((6'(occupancy_next[v]) + 6'(offset)) >> 3) - 2'(offset != 3'd0);
+
+        // A restart never pops, so the rewind starts from the registered
+        // pointers and only the pick is added.
+        offset = commit_pointer[v][2:0];
+        kept = pick[v] ? occupancy[v] + 5'd8 : occupancy[v];
+        rewound = 2'((6'(kept) + 6'(offset)) >> 3) - 2'(offset != 3'd0);
 
         if (flush_one[v]) begin
           occupancy[v] <= '0;
@@ -324,7 +341,7 @@ module dist_refill
           // falls back to the commit pointer and the fetched words ahead of
           // it are counted again.
           if (restart) begin
-            lookahead_pointer[v] <= commit_next[v];
+            lookahead_pointer[v] <= commit_pointer[v];
             ahead[v] <= rewound;
           end else begin
             if (s3_valid) begin
@@ -356,11 +373,19 @@ module dist_refill
 
   // queue shift, insert and cover
   logic [4:0] insert_position;
+  logic       queue_rst_n;
+
+  // The read-ahead takes its reset from a local copy a cycle late, because the
+  // block reset reaches it late through its buffer tree. Nothing enters the
+  // read-ahead in the first cycles after reset, so the extra cycle is harmless.
+  always_ff @(posedge clk) begin
+    queue_rst_n <= rst_n;
+  end
 
   assign insert_position = q_entries - {4'd0, pop};
 
   always_ff @(posedge clk) begin
-    if (!rst_n || restart) begin
+    if (!queue_rst_n || restart) begin
       q_valid <= '0;
       q_entries <= '0;
       q_uncovered <= '0;

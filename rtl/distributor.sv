@@ -152,7 +152,8 @@ module distributor
   logic        period_valid;
   logic [15:0] beat_position;
   logic [7:0]  beat_word;
-  logic [15:0] since_sync;
+  logic [15:0] spacing;
+  logic [15:0] period_last;
   logic [3:0]  skip_beats;
   logic        active_bank;
   logic        enabled;
@@ -166,7 +167,6 @@ module distributor
   logic        request;
   logic        sync;
   logic        start_predicted;
-  logic [15:0] spacing;
   logic        new_period;
   logic        realign;
   logic        underflow;
@@ -178,7 +178,6 @@ module distributor
   assign request = req_second;
   assign sync = sync_second;
   assign start_predicted = period_valid & (beat_position == 16'd0);
-  assign spacing = (since_sync == 16'hFFFF) ? since_sync : since_sync + 16'd1;
   assign new_period = sync & ((sync_state == VERIFY_FIRST) | (sync_state == VERIFY_SPACED))
                     & (~period_valid | (spacing != period));
   assign realign = sync & ~start_predicted;
@@ -192,7 +191,7 @@ module distributor
   logic [7:0]  word_advance;
   logic        frame_wraps;
 
-  assign frame_wraps = period_valid & (beat_position == period - 16'd1);
+  assign frame_wraps = period_valid & (beat_position == period_last);
   assign position_advance = frame_wraps ? 16'd0
                           : ((beat_position == 16'hFFFF) ? beat_position : beat_position + 16'd1);
   assign word_advance = (frame_wraps || (beat_word == 8'(CAL_WORDS - 1))) ? 8'd0 : beat_word + 8'd1;
@@ -232,7 +231,8 @@ module distributor
       period_valid <= 1'b0;
       beat_position <= '0;
       beat_word <= '0;
-      since_sync <= '0;
+      spacing <= 16'd1;
+      period_last <= '0;
       skip_beats <= 4'(RESTART_FILL_BEATS);
       active_bank <= 1'b0;
       enabled <= 1'b0;
@@ -241,7 +241,7 @@ module distributor
       align_count <= '0;
     end else begin
       if (request) begin
-        since_sync <= sync ? 16'd0 : spacing;
+        spacing <= sync ? 16'd1 : ((spacing == 16'hFFFF) ? spacing : spacing + 16'd1);
         if (realign || new_period) begin
           beat_position <= 16'd1;
           beat_word <= 8'd1;
@@ -259,6 +259,7 @@ module distributor
       // frame sync states
       if (sync) begin
         period <= period_next;
+        period_last <= period_next - 16'd1;
         period_valid <= period_valid_next;
         case (sync_state)
           HUNT: sync_state <= VERIFY_FIRST;
@@ -395,7 +396,7 @@ module distributor
                        & (~dist_enable | all_ready);
   assign beat_bank = take_swap ? armed_bank : read_bank;
   assign beat_enabled = change_enable ? dist_enable : read_enabled;
-  assign read_wraps = period_valid & (read_position == period - 16'd1);
+  assign read_wraps = period_valid & (read_position == period_last);
 
   logic stage1_valid;
   logic stage2_valid;

@@ -152,24 +152,93 @@ module encap
   logic [NUM_VCG-1:0][2:0]   write_pointer;
   logic [NUM_VCG-1:0]        flush_hold;
 
+  // flush from the distributor, registered before any use
+  logic               flush_now;
+  logic [4:0]         flush_now_vcg;
+  logic [NUM_VCG-1:0] flush_one;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_now <= 1'b0;
+      flush_one <= '0;
+    end else begin
+      flush_now <= flush_valid;
+      for (int v = 0; v < NUM_VCG; v++) begin
+        flush_one[v] <= flush_valid & (flush_vcg == 5'(v));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flush_now_vcg <= flush_vcg;
+  end
+
   // select: replacement of the word just read, else background fill
   logic [NUM_VCG-1:0] read_one;
-  logic [NUM_VCG-1:0] flush_one;
   logic [NUM_VCG-1:0] room;
   logic [NUM_VCG-1:0] select;
   logic               select_valid;
-  logic [4:0]         vcg;
 
   always_comb begin
     for (int v = 0; v < NUM_VCG; v++) begin
       read_one[v] = fifo_rd_valid & (fifo_rd_vcg == 5'(v));
-      flush_one[v] = flush_valid & (flush_vcg == 5'(v));
       room[v] = (occupancy[v] < 4'(DEPTH)) & ~flush_hold[v] & ~flush_one[v];
     end
     select = (|(read_one & ~flush_one)) ? (read_one & ~flush_one) : lowest_one(room);
     select_valid = |select;
-    vcg = encode(select);
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      occupancy <= '0;
+      write_pointer <= '0;
+    end else begin
+      for (int v = 0; v < NUM_VCG; v++) begin
+        if (flush_one[v]) begin
+          occupancy[v] <= '0;
+          write_pointer[v] <= '0;
+        end else begin
+          occupancy[v] <= occupancy[v] + 4'(select[v]) - 4'(read_one[v]);
+          if (select[v]) begin
+            write_pointer[v] <= (write_pointer[v] == 3'(DEPTH - 1)) ? 3'd0 : write_pointer[v] + 3'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // The context stage works one cycle after the select, so the select is
+  // registered as a one-hot vector. A word of a VCG flushed in that cycle is
+  // dropped there.
+  logic               c_valid;
+  logic [NUM_VCG-1:0] c_select;
+  logic [4:0]         c_vcg;
+  logic [6:0]         c_address;
+  logic               c_live;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c_valid <= 1'b0;
+      c_select <= '0;
+    end else begin
+      c_valid <= select_valid;
+      c_select <= select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [6:0] address;
+    address = '0;
+    for (int v = 0; v < NUM_VCG; v++) begin
+      if (select[v]) begin
+        address = address | (7'(v * DEPTH) + 7'(write_pointer[v]));
+      end
+    end
+    c_vcg <= encode(select);
+    c_address <= address;
+  end
+
+  assign c_live = c_valid & ~(|(c_select & flush_one));
 
   // context of the selected VCG
   logic        s_frame;
@@ -185,7 +254,6 @@ module encap
   logic [11:0] s_held_len;
   logic [7:0]  s_held_words;
   logic [6:0]  s_held_start;
-  logic [6:0]  s_address;
 
   always_comb begin
     s_frame = 1'b0;
@@ -201,24 +269,20 @@ module encap
     s_held_len = '0;
     s_held_words = '0;
     s_held_start = '0;
-    s_address = '0;
     for (int v = 0; v < NUM_VCG; v++) begin
-      if (select[v]) begin
-        s_frame = cur_frame[v];
-        s_header = cur_header[v];
-        s_payload = cur_payload[v];
-        s_client = cur_client[v];
-        s_len = cur_len[v];
-        s_word = cur_word[v];
-        s_offset = cur_offset[v];
-        s_words_left = cur_words_left[v];
-        s_held = next_held[v];
-        s_held_client = held_client[v];
-        s_held_len = held_len[v];
-        s_held_words = held_words[v];
-        s_held_start = held_start[v];
-        s_address = 7'(v * DEPTH) + 7'(write_pointer[v]);
-      end
+      s_frame = s_frame | (cur_frame[v] & c_select[v]);
+      s_header = s_header | (cur_header[v] & {4{c_select[v]}});
+      s_payload = s_payload | (cur_payload[v] & {12{c_select[v]}});
+      s_client = s_client | (cur_client[v] & {5{c_select[v]}});
+      s_len = s_len | (cur_len[v] & {12{c_select[v]}});
+      s_word = s_word | (cur_word[v] & {7{c_select[v]}});
+      s_offset = s_offset | (cur_offset[v] & {4{c_select[v]}});
+      s_words_left = s_words_left | (cur_words_left[v] & {8{c_select[v]}});
+      s_held = s_held | (next_held[v] & c_select[v]);
+      s_held_client = s_held_client | (held_client[v] & {5{c_select[v]}});
+      s_held_len = s_held_len | (held_len[v] & {12{c_select[v]}});
+      s_held_words = s_held_words | (held_words[v] & {8{c_select[v]}});
+      s_held_start = s_held_start | (held_start[v] & {7{c_select[v]}});
     end
   end
 
@@ -264,41 +328,33 @@ module encap
       cur_header <= {NUM_VCG{IDLE_BYTES}};
       cur_payload <= '0;
       next_held <= '0;
-      occupancy <= '0;
-      write_pointer <= '0;
     end else begin
       for (int v = 0; v < NUM_VCG; v++) begin
         if (flush_one[v]) begin
           cur_frame[v] <= 1'b0;
           cur_header[v] <= IDLE_BYTES;
           cur_payload[v] <= '0;
-          occupancy[v] <= '0;
-          write_pointer[v] <= '0;
-        end else begin
-          occupancy[v] <= occupancy[v] + 4'(select[v]) - 4'(read_one[v]);
-          if (select[v]) begin
-            write_pointer[v] <= (write_pointer[v] == 3'(DEPTH - 1)) ? 3'd0 : write_pointer[v] + 3'd1;
-            if (take_frame) begin
-              cur_frame[v] <= 1'b1;
-              cur_header[v] <= HEADER_BYTES - lay_next;
-              cur_payload[v] <= s_held_len;
-            end else if (fill_idle) begin
-              cur_frame[v] <= 1'b0;
-              cur_header[v] <= (lay_next[1:0] == 2'd0) ? 4'd0 : 4'd4 - {2'b00, lay_next[1:0]};
-              cur_payload[v] <= '0;
-            end else begin
-              cur_header[v] <= s_header - lay_header;
-              cur_payload[v] <= s_payload - 12'(lay_payload);
-            end
+        end else if (c_select[v]) begin
+          if (take_frame) begin
+            cur_frame[v] <= 1'b1;
+            cur_header[v] <= HEADER_BYTES - lay_next;
+            cur_payload[v] <= s_held_len;
+          end else if (fill_idle) begin
+            cur_frame[v] <= 1'b0;
+            cur_header[v] <= (lay_next[1:0] == 2'd0) ? 4'd0 : 4'd4 - {2'b00, lay_next[1:0]};
+            cur_payload[v] <= '0;
+          end else begin
+            cur_header[v] <= s_header - lay_header;
+            cur_payload[v] <= s_payload - 12'(lay_payload);
           end
         end
 
-        // next frame from the scheduler, dropped at a flush
-        if (flush_one[v]) begin
-          next_held[v] <= 1'b0;
-        end else if (next_valid && (next_vcg == 5'(v))) begin
+        // A pick that arrives with the flush is kept for the restart.
+        if (next_valid && (next_vcg == 5'(v))) begin
           next_held[v] <= 1'b1;
-        end else if (select[v] && take_frame) begin
+        end else if (flush_one[v]) begin
+          next_held[v] <= 1'b0;
+        end else if (c_select[v] && take_frame) begin
           next_held[v] <= 1'b0;
         end
       end
@@ -307,13 +363,13 @@ module encap
 
   always_ff @(posedge clk) begin
     for (int v = 0; v < NUM_VCG; v++) begin
-      if (select[v] && take_frame) begin
+      if (c_select[v] && take_frame) begin
         cur_client[v] <= s_held_client;
         cur_len[v] <= s_held_len;
         cur_word[v] <= s_held_start;
         cur_offset[v] <= '0;
         cur_words_left[v] <= s_held_words;
-      end else if (select[v] && s_frame) begin
+      end else if (c_select[v] && s_frame) begin
         cur_offset[v] <= offset_sum[3:0];
         if (word_crossed) begin
           cur_word[v] <= s_word + 7'd1;
@@ -336,7 +392,7 @@ module encap
     if (!rst_n) begin
       q_rd_valid <= 1'b0;
     end else begin
-      q_rd_valid <= select_valid & (lay_payload != 4'd0);
+      q_rd_valid <= c_live & (lay_payload != 4'd0);
     end
   end
 
@@ -370,13 +426,13 @@ module encap
     if (!rst_n) begin
       e1_valid <= 1'b0;
     end else begin
-      e1_valid <= select_valid;
+      e1_valid <= c_live;
     end
   end
 
   always_ff @(posedge clk) begin
-    e1_vcg <= vcg;
-    e1_address <= s_address;
+    e1_vcg <= c_vcg;
+    e1_address <= c_address;
     e1_header <= lay_header;
     e1_used <= lay_used;
     e1_frame <= s_frame;
@@ -414,7 +470,7 @@ module encap
     if (!rst_n) begin
       e2_valid <= 1'b0;
     end else begin
-      e2_valid <= e1_valid & ~killed(e1_vcg, flush_valid, flush_vcg);
+      e2_valid <= e1_valid & ~killed(e1_vcg, flush_now, flush_now_vcg);
     end
   end
 
@@ -446,6 +502,8 @@ module encap
   logic [63:0]     place_bytes;
   logic [7:0]      place_payload;
   logic [7:0][4:0] place_index;
+  logic [7:0][2:0] place_high;
+  logic [7:0][7:0] place_low;
   logic [3:0]      scramble_first;
   logic [3:0]      scramble_count;
   logic [3:0]      second_start;
@@ -488,13 +546,26 @@ module encap
                    + ((e2_new_frame && (e2_used < 4'd4)) ? 4'd4 - e2_used : 4'd0);
   end
 
+  // Decode the queue byte of each payload byte here, as a ring word half
+  // and a byte within it, so the merge after the queue data is a plain AND-OR.
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      for (int h = 0; h < 3; h++) begin
+        place_high[b][h] = place_payload[b] & (place_index[b][4:3] == 2'(h));
+      end
+      for (int l = 0; l < 8; l++) begin
+        place_low[b][l] = (place_index[b][2:0] == 3'(l));
+      end
+    end
+  end
+
   // wait for the queue data
   logic [WAIT_STAGES-1:0]           w_valid;
   logic [WAIT_STAGES-1:0][4:0]      w_vcg;
   logic [WAIT_STAGES-1:0][6:0]      w_address;
   logic [WAIT_STAGES-1:0][63:0]     w_bytes;
-  logic [WAIT_STAGES-1:0][7:0]      w_payload;
-  logic [WAIT_STAGES-1:0][7:0][4:0] w_index;
+  logic [WAIT_STAGES-1:0][7:0][2:0] w_high;
+  logic [WAIT_STAGES-1:0][7:0][7:0] w_low;
   logic [WAIT_STAGES-1:0][3:0]      w_first;
   logic [WAIT_STAGES-1:0][3:0]      w_count;
   logic [WAIT_STAGES-1:0][3:0]      w_used;
@@ -506,9 +577,9 @@ module encap
     end else begin
       for (int s = 0; s < WAIT_STAGES; s++) begin
         if (s == 0) begin
-          w_valid[s] <= e2_valid & ~killed(e2_vcg, flush_valid, flush_vcg);
+          w_valid[s] <= e2_valid & ~killed(e2_vcg, flush_now, flush_now_vcg);
         end else begin
-          w_valid[s] <= w_valid[(s+WAIT_STAGES-1)%WAIT_STAGES] & ~killed(w_vcg[(s+WAIT_STAGES-1)%WAIT_STAGES], flush_valid, flush_vcg);
+          w_valid[s] <= w_valid[(s+WAIT_STAGES-1)%WAIT_STAGES] & ~killed(w_vcg[(s+WAIT_STAGES-1)%WAIT_STAGES], flush_now, flush_now_vcg);
         end
       end
     end
@@ -520,8 +591,8 @@ module encap
         w_vcg[s] <= e2_vcg;
         w_address[s] <= e2_address;
         w_bytes[s] <= place_bytes;
-        w_payload[s] <= place_payload;
-        w_index[s] <= place_index;
+        w_high[s] <= place_high;
+        w_low[s] <= place_low;
         w_first[s] <= scramble_first;
         w_count[s] <= scramble_count;
         w_used[s] <= e2_used;
@@ -530,8 +601,8 @@ module encap
         w_vcg[s] <= w_vcg[(s+WAIT_STAGES-1)%WAIT_STAGES];
         w_address[s] <= w_address[(s+WAIT_STAGES-1)%WAIT_STAGES];
         w_bytes[s] <= w_bytes[(s+WAIT_STAGES-1)%WAIT_STAGES];
-        w_payload[s] <= w_payload[(s+WAIT_STAGES-1)%WAIT_STAGES];
-        w_index[s] <= w_index[(s+WAIT_STAGES-1)%WAIT_STAGES];
+        w_high[s] <= w_high[(s+WAIT_STAGES-1)%WAIT_STAGES];
+        w_low[s] <= w_low[(s+WAIT_STAGES-1)%WAIT_STAGES];
         w_first[s] <= w_first[(s+WAIT_STAGES-1)%WAIT_STAGES];
         w_count[s] <= w_count[(s+WAIT_STAGES-1)%WAIT_STAGES];
         w_used[s] <= w_used[(s+WAIT_STAGES-1)%WAIT_STAGES];
@@ -549,12 +620,15 @@ module encap
     for (int b = 0; b < 8; b++) begin
       logic [7:0] data_byte;
       data_byte = '0;
-      for (int k = 0; k < 24; k++) begin
-        if (w_index[LAST][b] == 5'(k)) begin
-          data_byte = q_rd_data[8*k +: 8];
+      for (int h = 0; h < 3; h++) begin
+        logic [7:0] half_byte;
+        half_byte = '0;
+        for (int l = 0; l < 8; l++) begin
+          half_byte = half_byte | (q_rd_data[64*h + 8*l +: 8] & {8{w_low[LAST][b][l]}});
         end
+        data_byte = data_byte | (half_byte & {8{w_high[LAST][b][h]}});
       end
-      merged[8*b +: 8] = w_payload[LAST][b] ? data_byte : w_bytes[LAST][8*b +: 8];
+      merged[8*b +: 8] = data_byte | w_bytes[LAST][8*b +: 8];
     end
     for (int j = 0; j < 8; j++) begin
       logic [3:0] source;
@@ -571,45 +645,58 @@ module encap
     end
   end
 
-  logic        e5_valid;
-  logic [4:0]  e5_vcg;
-  logic [6:0]  e5_address;
-  logic [63:0] e5_merged;
-  logic [63:0] e5_compact;
-  logic [3:0]  e5_first;
-  logic [3:0]  e5_count;
-  logic [3:0]  e5_used;
-  logic        e5_second;
+  // restore positions of the scrambled bytes, worked out ahead of the scramble
+  logic [7:0][7:0]    restore_from;
+  logic [NUM_VCG-1:0] merge_one;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      logic [3:0] index;
+      logic       in_first;
+      logic       in_second;
+      in_first = (4'(b) >= w_first[LAST]) & (4'(b) < w_used[LAST]);
+      in_second = w_second[LAST] & (4'(b) >= w_used[LAST] + 4'd4);
+      index = in_second ? 4'(b) - w_first[LAST] - 4'd4 : 4'(b) - w_first[LAST];
+      for (int k = 0; k < 8; k++) begin
+        restore_from[b][k] = (in_first | in_second) & (index == 4'(k));
+      end
+    end
+    for (int v = 0; v < NUM_VCG; v++) begin
+      merge_one[v] = (w_vcg[LAST] == 5'(v));
+    end
+  end
+
+  logic                e5_valid;
+  logic [NUM_VCG-1:0]  e5_one;
+  logic [6:0]          e5_address;
+  logic [63:0]         e5_merged;
+  logic [63:0]         e5_compact;
+  logic [3:0]          e5_count;
+  logic [7:0][7:0]     e5_restore;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       e5_valid <= 1'b0;
     end else begin
-      e5_valid <= w_valid[LAST] & ~killed(w_vcg[LAST], flush_valid, flush_vcg);
+      e5_valid <= w_valid[LAST] & ~killed(w_vcg[LAST], flush_now, flush_now_vcg);
     end
   end
 
   always_ff @(posedge clk) begin
-    e5_vcg <= w_vcg[LAST];
+    e5_one <= merge_one;
     e5_address <= w_address[LAST];
     e5_merged <= merged;
     e5_compact <= compact;
-    e5_first <= w_first[LAST];
     e5_count <= w_count[LAST];
-    e5_used <= w_used[LAST];
-    e5_second <= w_second[LAST];
+    e5_restore <= restore_from;
   end
 
-  // a word counts as written once it reaches the scrambler
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fifo_wr_valid <= 1'b0;
-    end else begin
-      fifo_wr_valid <= w_valid[LAST] & ~killed(w_vcg[LAST], flush_valid, flush_vcg);
-    end
-  end
-
-  assign fifo_wr_vcg = e5_vcg;
+  // Tell the distributor of a word in the merge stage, and write the memory
+  // from the scramble stage without a register. The word is then in place
+  // before the distributor's read of it, and the FIFO round trip stays at the
+  // 8 cycles that a FIFO of 8 words covers.
+  assign fifo_wr_valid = w_valid[LAST];
+  assign fifo_wr_vcg = w_vcg[LAST];
 
   // stage 5: scramble and put the bytes back in place
   logic [63:0] scrambled;
@@ -621,45 +708,28 @@ module encap
     .clk      (clk),
     .rst_n    (rst_n),
     .valid    (e5_valid),
-    .vcg      (e5_vcg),
+    .select   (e5_one),
     .bytes_in (e5_compact),
     .count    (e5_count),
-    .clear    (flush_valid),
-    .clear_vcg(flush_vcg),
+    .clear    (flush_now),
+    .clear_vcg(flush_now_vcg),
     .bytes_out(scrambled)
   );
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      logic [3:0] index;
-      logic       in_first;
-      logic       in_second;
-      in_first = (4'(b) >= e5_first) & (4'(b) < e5_used);
-      in_second = e5_second & (4'(b) >= e5_used + 4'd4);
-      index = in_second ? 4'(b) - e5_first - 4'd4 : 4'(b) - e5_first;
-      final_word[8*b +: 8] = e5_merged[8*b +: 8];
-      if (in_first || in_second) begin
-        for (int k = 0; k < 8; k++) begin
-          if (index == 4'(k)) begin
-            final_word[8*b +: 8] = scrambled[8*k +: 8];
-          end
-        end
+      logic [7:0] restored;
+      restored = '0;
+      for (int k = 0; k < 8; k++) begin
+        restored = restored | (scrambled[8*k +: 8] & {8{e5_restore[b][k]}});
       end
+      final_word[8*b +: 8] = (|e5_restore[b]) ? restored : e5_merged[8*b +: 8];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      vf_we <= 1'b0;
-    end else begin
-      vf_we <= e5_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    vf_waddr <= e5_address;
-    vf_wdata <= final_word;
-  end
+  assign vf_we = e5_valid;
+  assign vf_waddr = e5_address;
+  assign vf_wdata = final_word;
 
   // frame events from the context stage
   logic        start_event;
@@ -670,11 +740,11 @@ module encap
   logic [4:0]  free_event_client;
   logic [7:0]  free_event_words;
 
-  assign start_event = select_valid & take_frame;
+  assign start_event = c_live & take_frame;
   assign start_client = s_held_client;
-  assign done_event = select_valid & frame_ends;
+  assign done_event = c_live & frame_ends;
   assign done_client = s_client;
-  assign free_event = select_valid & (word_crossed | last_partial);
+  assign free_event = c_live & (word_crossed | last_partial);
   assign free_event_client = s_client;
   assign free_event_words = 8'(word_crossed) + 8'(last_partial);
 
@@ -682,6 +752,7 @@ module encap
   // cycles that the context stage leaves free. The flush is answered only
   // after that, so one abort is pending at a time.
   logic        abort_busy;
+  logic        abort_fresh;
   logic [4:0]  abort_vcg;
   logic        abort_cur_free;
   logic        abort_cur_done;
@@ -745,10 +816,19 @@ module encap
       abort_next_done <= 1'b0;
       flush_hold <= '0;
       flush_done_valid <= 1'b0;
+      abort_fresh <= 1'b0;
       aborted_frames <= '0;
     end else begin
       flush_done_valid <= abort_clear;
-      if (flush_valid) begin
+
+      // count the dropped frames in the cycle after the flush, from the abort flags
+      abort_fresh <= flush_now;
+      if (abort_fresh) begin
+        aborted_frames <= (aborted_frames > 16'hFFFD) ? 16'hFFFF
+                        : aborted_frames + 16'(abort_cur_done) + 16'(abort_next_done);
+      end
+
+      if (flush_now) begin
         abort_busy <= 1'b1;
         abort_cur_free <= flush_cur_open & (flush_cur_words != 8'd0);
         abort_cur_done <= flush_cur_open;
@@ -756,8 +836,6 @@ module encap
         abort_next_free <= flush_next_open & (flush_next_words != 8'd0);
         abort_next_done <= flush_next_open;
         flush_hold <= flush_hold | flush_one;
-        aborted_frames <= (aborted_frames > 16'hFFFD) ? 16'hFFFF
-                        : aborted_frames + 16'(flush_cur_open) + 16'(flush_next_open);
       end else begin
         if (abort_clear) begin
           abort_busy <= 1'b0;
@@ -777,8 +855,8 @@ module encap
   end
 
   always_ff @(posedge clk) begin
-    if (flush_valid) begin
-      abort_vcg <= flush_vcg;
+    if (flush_now) begin
+      abort_vcg <= flush_now_vcg;
       abort_cur_client <= flush_cur_client;
       abort_cur_words <= flush_cur_words;
       abort_next_client <= flush_next_client;
@@ -828,7 +906,7 @@ module encap
   logic       activity;
   logic [3:0] hold;
 
-  assign pipeline_busy = e1_valid | e2_valid | (|w_valid) | e5_valid | vf_we | abort_busy
+  assign pipeline_busy = flush_now | c_valid | e1_valid | e2_valid | (|w_valid) | e5_valid | abort_busy
                        | flush_done_valid;
   assign encap_active = pipeline_busy;
   assign activity = pipeline_busy | select_valid | fifo_rd_valid | flush_valid | next_valid
@@ -859,7 +937,7 @@ module encap
 
   a_one_flush_at_a_time : assert property (
     @(posedge clk) disable iff (!rst_n)
-    flush_valid |-> !abort_busy
+    flush_now |-> !abort_busy
   );
 
   a_fifo_room : assert property (

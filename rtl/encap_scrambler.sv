@@ -8,7 +8,7 @@ module encap_scrambler
 
   // compacted payload-area bytes of one word
   input  logic             valid,
-  input  logic [4:0]       vcg,
+  input  logic [NUM_VCG-1:0] select,
   input  logic [63:0]      bytes_in,
   input  logic [3:0]       count,
 
@@ -29,9 +29,7 @@ module encap_scrambler
   always_comb begin
     current = '0;
     for (int v = 0; v < NUM_VCG; v++) begin
-      if (vcg == 5'(v)) begin
-        current = state[v];
-      end
+      current = current | (state[v] & {43{select[v]}});
     end
   end
 
@@ -75,7 +73,7 @@ module encap_scrambler
       for (int v = 0; v < NUM_VCG; v++) begin
         if (clear && (clear_vcg == 5'(v))) begin
           state[v] <= '0;
-        end else if (valid && (vcg == 5'(v))) begin
+        end else if (valid && select[v]) begin
           state[v] <= next_state;
         end
       end

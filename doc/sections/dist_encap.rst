@@ -111,6 +111,12 @@ full words alternating between two VCGs, and random calendars, with a request
 in every cycle, 90% and 50% of cycles, random rates and random
 realignments.
 
+The model takes Q_RD_LATENCY (``--queue-latency``, 4) and derives the
+replacement from the encapsulator pipeline above, with fifo_wr_valid six
+cycles after the select and the memory write at the end of the seventh.
+``make -C model/window run-late`` shows the check failing when the
+replacement comes one cycle later.
+
 .. list-table::
    :header-rows: 1
 
@@ -122,23 +128,23 @@ realignments.
    * - 3 words
      - 8
      - 16, 8
-     - 3,232 (and 8 x 20,232 with other seeds)
-     - pass, lowest FIFO level 2
+     - 3,232
+     - pass, lowest FIFO level 1
    * - 3 words
      - 8
      - 12, 8
      - 3,232
-     - pass
+     - pass, lowest FIFO level 1
    * - 3 words
      - 6
      - 16, 8
-     - 8 x 20,232
+     - 3,232
      - pass
-   * - 3 words
-     - 5
+   * - 3 words, replacement one cycle later
+     - 8
      - 16, 8
-     - 5,232
-     - 358 fail
+     - 432
+     - 125 fail, FIFO empty
    * - 2 words
      - 8
      - 16, 8
@@ -148,11 +154,13 @@ realignments.
      - 8
      - 20, 6
      - 3,232
-     - 432 fail, FIFO empty
+     - 586 fail, FIFO empty
 
-The 3-word window with 8 beats of read-ahead is used. Note that without the
-second rule (fewest words fetched ahead), the model failed on a few random
-calendars in 20,000 even with 12 beats of read-ahead.
+The 3-word window with 8 beats of read-ahead is used. With a replacement one
+cycle shorter than today's, a read-ahead of 5 failed on 358 of 5,232
+calendars, and without the second rule (fewest words fetched ahead) the
+model failed on a few random calendars in 20,000 even with 12 beats of
+read-ahead. These two were not run again at the current latency.
 
 Frame alignment
 ~~~~~~~~~~~~~~~
@@ -219,9 +227,10 @@ the previous full cycle and not in this one has lost its timeslots. Its
 readiness is cleared at once and it is flushed: the distributor stops its
 refill, empties its window and sends flush_valid with its number, one VCG at a
 time. The encapsulator aborts the frame in progress and the next picked frame,
-drops the VCG's words that have not reached its fifo_wr point, returns the
+drops the VCG's words that have not reached the scramble stage, returns the
 context to an idle frame with a scrambler state of 0, and answers with
-flush_done_valid. The distributor then clears the VCG's FIFO count. The VCG
+flush_done_valid. The distributor ignores fifo_wr_valid of a VCG while it is
+flushed. The distributor then clears the VCG's FIFO count. The VCG
 fills again and its stream restarts with an idle frame.
 
 Calendar access
@@ -255,7 +264,7 @@ Requests that meet
      - both are dropped with the read-ahead; the swap stays armed
    * - Calendar access while rst_line_n is asserted
      - not taken; a request still high after reset is served then
-   * - Scheduler pick that arrives after a flush has started
+   * - Scheduler pick that arrives with a flush or after it has started
      - kept as the next frame of the flushed VCG
    * - Second lost VCG at the end of the same calendar cycle
      - flushed after the first one's flush_done
@@ -279,35 +288,39 @@ Cycle c is the select cycle.
      - Stage
      - Work
    * - c
-     - select and context
-     - VCG chosen, word layout, context written back, queue read issued,
-       frame start, frame done and free events
+     - select
+     - VCG chosen from fifo_rd_valid and the FIFO counts, FIFO address taken,
+       choice registered as a one-hot vector
    * - c+1
+     - context
+     - word layout, context written back, queue read issued, frame start,
+       frame done and free events
+   * - c+2
      - header checks
      - PLI, cHEC and eHEC of the current and the next frame
-   * - c+2
+   * - c+3
      - placement
      - core header, type, tHEC, CID, spare, eHEC and idle bytes placed;
-       payload positions marked
-   * - c+3
+       queue byte of each payload byte decoded
+   * - c+4, c+5
      - wait
-     - queue read in flight (Q_RD_LATENCY is 3)
-   * - c+4
+     - queue read in flight (Q_RD_LATENCY is 4)
+   * - c+6
      - merge
      - payload bytes from q_rd_data placed, payload-area bytes packed;
-       fifo_wr_valid set
-   * - c+5
-     - scramble
-     - x^43+1 over the packed bytes, bytes put back
-   * - c+6
-     - write
-     - FIFO memory write from flops
+       fifo_wr_valid sent
+   * - c+7
+     - scramble and write
+     - x^43+1 over the packed bytes, bytes put back, FIFO memory written at
+       the end of the cycle
 
 The context of a VCG (element kind, header bytes left, payload bytes left,
 client, length, ring word and offset of the next payload byte, ring words not
-yet freed, and the next picked frame) is read and written in the select
-cycle, so the same VCG can be served in consecutive cycles. The scrambler
-state is read and written in the scramble cycle in the same way.
+yet freed, and the next picked frame) is read and written in the context
+cycle, so the same VCG can be served in consecutive cycles without
+forwarding. The scrambler state is read and written in the scramble cycle in
+the same way. flush_valid is registered before the encapsulator acts on it,
+and the context stage drops a word of a VCG flushed in its cycle.
 
 A word holds the rest of the current element and, when that element ends
 inside it, the start of the next one: a new frame if the scheduler has picked
@@ -317,10 +330,15 @@ scrambler packs the payload-area bytes of the word (type onwards of the
 current frame, and type onwards of a frame that starts in the word), scrambles
 them in line order and returns them to their places.
 
-fifo_wr_valid is sent two cycles before the memory write. The distributor
-can pick the word in the cycle after it sees fifo_wr_valid, and its memory read
-then samples the address one cycle after the write. A distributor read at cycle p is replaced
-in time for a pick at p+7, which a FIFO of 8 words covers.
+The FIFO memory write is driven from the scramble stage without a register,
+and fifo_wr_valid goes out one cycle ahead of it, from the merge stage. The
+distributor can pick the word in the cycle after it sees fifo_wr_valid, and
+its memory read then samples the address one cycle after the write. A word
+picked by the distributor in cycle p is seen as fifo_rd_valid and selected in
+p+1, announced in p+7 and can be picked again in p+8. A FIFO of 8 words covers
+this round trip with no cycle to spare, so a register on the memory write, or
+anywhere else between the select and fifo_wr_valid, would run the FIFO of a
+VCG that takes every timeslot dry.
 
 Events
 ~~~~~~
@@ -344,7 +362,7 @@ Events
      - one for the frame in progress and one for the next frame, when a flush
        drops them
 
-Events of a flush share the event ports and go out in cycles that the select
+Events of a flush share the event ports and go out in cycles that the context
 stage leaves free.
 
 Clock gating

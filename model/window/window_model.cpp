@@ -19,8 +19,9 @@ struct Params {
   int window_words = 3;
   int lookahead = 8;       // read-ahead queue entries, in-flight reads included
   int fifo_depth = 8;
-  int announce = 5;        // encapsulator select to fifo_wr visible at the distributor
-  int memory_write = 6;    // encapsulator select to the cycle whose end writes the memory
+  int queue_latency = 4;   // Q_RD_LATENCY
+  int announce = -1;       // encapsulator select to fifo_wr visible at the distributor
+  int memory_write = -1;   // encapsulator select to the cycle whose end writes the memory
   int commit_delay = 0;    // extra cycles between the request stage and the window commit
   int skip = 0;            // fill beats after a realignment, derived below
   int calendars = 3000;
@@ -583,6 +584,7 @@ int main(int argc, char** argv) {
     else if (const char* v = value("--lookahead=")) p.lookahead = std::atoi(v);
     else if (const char* v = value("--fifo-depth=")) p.fifo_depth = std::atoi(v);
     else if (const char* v = value("--num-vcg=")) p.num_vcg = std::atoi(v);
+    else if (const char* v = value("--queue-latency=")) p.queue_latency = std::atoi(v);
     else if (const char* v = value("--announce=")) p.announce = std::atoi(v);
     else if (const char* v = value("--memory-write=")) p.memory_write = std::atoi(v);
     else if (const char* v = value("--calendars=")) p.calendars = std::atoi(v);
@@ -597,9 +599,16 @@ int main(int argc, char** argv) {
   }
   p.skip = p.lookahead + 2;
 
+  // The select registers its choice for the context stage, which issues the
+  // queue read from a register. fifo_wr goes out as the queue data reaches the
+  // merge stage, and the scramble stage writes the memory at the end of the
+  // next cycle.
+  if (p.announce < 0) p.announce = p.queue_latency + 2;
+  if (p.memory_write < 0) p.memory_write = p.announce + 1;
+
   std::printf("window model: %d VCGs, window %d words, read-ahead %d, FIFO depth %d, "
-              "replacement announced %d cycles after the read\n",
-              p.num_vcg, p.window_words, p.lookahead, p.fifo_depth, p.announce + 1);
+              "queue latency %d, replacement announced %d cycles after the read\n",
+              p.num_vcg, p.window_words, p.lookahead, p.fifo_depth, p.queue_latency, p.announce + 1);
 
   std::mt19937 rng(p.seed);
   std::vector<Case> cases;
