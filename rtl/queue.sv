@@ -69,7 +69,6 @@ module queue
   logic          write_issue;
   logic          buffer_push;
   logic          buffer_pop;
-  logic [1:0]    buffer_count_next;
 
   assign q_wr_ready = (buffer_count != 2'd2);
 
@@ -94,7 +93,6 @@ module queue
 
   assign buffer_pop = (buffer_count != 2'd0) & write_issue;
   assign buffer_push = q_wr_valid & q_wr_ready & ~((buffer_count == 2'd0) & write_issue);
-  assign buffer_count_next = buffer_count + 2'(buffer_push) - 2'(buffer_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -102,7 +100,7 @@ module queue
       buffer_head <= 1'b0;
       buffer_tail <= 1'b0;
     end else begin
-      buffer_count <= buffer_count_next;
+      buffer_count <= buffer_count + 2'(buffer_push) - 2'(buffer_pop);
       if (buffer_pop) begin
         buffer_head <= ~buffer_head;
       end
@@ -228,34 +226,24 @@ module queue
   logic          desc_hold_valid;
   logic [7:0]    desc_hold_addr;
   logic [31:0]   desc_hold_data;
-  logic [1:0]    desc_fence;
-  logic          desc_fence_clear;
   logic          desc_write;
   logic          desc_accept;
-  // A descriptor is written only after the data words buffered ahead of it
-  // have gone to their banks, so a picked frame never overtakes its data.
-  // The fence is taken from flops alone, so that the ingress ready does not
-  // depend on the read port.
-  assign desc_fence_clear = (desc_fence == 2'd0);
-  assign desc_write = desc_hold_valid & ~desc_rd_valid & desc_fence_clear;
+
+  // A descriptor is written only while the write buffer is empty, so the
+  // data words accepted before it have gone to their banks and a picked frame
+  // never overtakes its data. The buffer count is a flop, so the ingress
+  // ready does not depend on the read port.
+  assign desc_write = desc_hold_valid & ~desc_rd_valid & (buffer_count == 2'd0);
   assign q_desc_wr_ready = ~desc_hold_valid | desc_write;
   assign desc_accept = q_desc_wr_valid & q_desc_wr_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       desc_hold_valid <= 1'b0;
-      desc_fence <= 2'd0;
-    end else begin
-      if (desc_accept) begin
-        desc_hold_valid <= 1'b1;
-      end else if (desc_write) begin
-        desc_hold_valid <= 1'b0;
-      end
-      if (desc_accept) begin
-        desc_fence <= buffer_count_next;
-      end else if (buffer_pop && desc_fence != 2'd0) begin
-        desc_fence <= desc_fence - 2'd1;
-      end
+    end else if (desc_accept) begin
+      desc_hold_valid <= 1'b1;
+    end else if (desc_write) begin
+      desc_hold_valid <= 1'b0;
     end
   end
 

@@ -156,13 +156,12 @@ Descriptor table
 Descriptors are kept in one ``sram_256x32`` at address *c* x 8 + *d*. A
 descriptor write is accepted into a holding register when
 ``q_desc_wr_ready`` is high, which is while that register is empty or is
-being written to the table in the same cycle. When it is accepted, the queue
-records how many data words are still in the write buffer ahead of it. The
-held descriptor is written to the table once those words have gone to their
-banks, in a cycle in which the scheduler does not read the table. Every data
-word of a frame must be accepted before its descriptor, and a frame then never
-becomes eligible before all its data has reached the bank registers. The
-scheduler counts the frame from the cycle after the table write.
+being written to the table in the same cycle. The held descriptor is written
+to the table in a cycle in which the write buffer is empty and the scheduler
+does not read the table. Every data word of a frame must be accepted before
+its descriptor, and a frame then never becomes eligible before all its data
+has reached the bank registers. The scheduler counts the frame from the cycle
+after the table write.
 
 A scheduler read of the table in cycle *t* gives the descriptor in cycle
 *t* + ``DESC_RD_LATENCY`` (3).
