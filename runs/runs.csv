@@ -5,3 +5,5 @@ rtl-flow-2,2026-12-25,place,-143.4,-74984.1,18.6,0.099,not routed,40930,101337
 rtl-cts-trial-2,2026-12-25,cts-trial,-181.2,-112914.4,-17.9,0.099,not routed,41048,101863
 rtl-equiv-1,2026-12-25,equiv,,,,,,39295,102827
 rtl-equiv-bad-1,2026-12-25,equiv,,,,,,39295,102827
+rtl-flow-3,2026-12-25,place,17.7,0.0,17.8,not routed,not routed,39834,106217
+rtl-cts-trial-3,2026-12-25,cts-trial,-4.6,-4.6,-18.2,not routed,not routed,,
