@@ -43,3 +43,30 @@ check-floorplan: $(RESULTS_DIR)/3_place.odb
 equiv: $(RESULTS_DIR)/3_place.odb
 	@mkdir -p build/equiv
 	tools/equiv.sh build/equiv $(SYNTH_SOURCES) 2>&1 | tee build/equiv/equiv.log
+
+# Function checks: lock, design, bench and mutants
+.PHONY: function
+function:
+	signoff run signoff/rosendale_gfp.toml --only lock,design,bench,mutants --out build/signoff/function
+
+# Reference model against its known answers
+.PHONY: model-selftest
+model-selftest:
+	model/selftest.sh
+
+# Continuous integration: function, model self-test, flow through placement and its checks
+.PHONY: ci
+ci: function model-selftest place check-floorplan equiv early
+	@echo "ci: every step passed"
+
+# Layout picture for the README
+.PHONY: picture
+picture: $(RESULTS_DIR)/3_place.odb flow/picture.tcl
+	DEF=$(RESULTS_DIR)/3_place.def RESOLUTION=0.12 PICTURE=$(RESULTS_DIR)/placed_full.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/picture.tcl > $(RESULTS_DIR)/picture.log 2>&1
+	convert $(RESULTS_DIR)/placed_full.png -resize 760x -colors 64 doc/images/placed.png
+
+# Four-state simulation after each reset
+.PHONY: xcheck
+xcheck:
+	tools/xcheck.sh
