@@ -5,16 +5,20 @@ Design review table
 The plan was reviewed before design work by reviewers who had no part in it and who
 had only the requirements and the plan. They worked concrete cases through it and
 reported only faults that they could show with a failing case. A second review of
-the fixed plan found DR-16 to DR-20. Each fault below is fixed in the plan, and the
-fixes are part of the design specification and the interface specification.
+the fixed plan found DR-16 to DR-20. Each fault below is fixed in the design, and
+the fixes are stated in the design specification and the interface specification
+as the RTL builds them.
 
-The last column names the run that covers each fault. A testbench run given as
-"to be named" is required but has no name yet. None of these runs has been made
-yet, and this table records their results once they are.
+The last column names what covers each fault now. Testbench runs are named after
+their plusargs (test=calendar,seed=1 is the run with +test=calendar +seed=1), and
+every run of the testbench's list is named at least once. No testbench result is
+kept in the run records yet, so this table claims none. Flow runs are named as in
+the run records, and their results are given. Where nothing covers a fault yet, the
+entry says so and names what will.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 32 20
+   :widths: 6 28 8 28 30
 
    * - ID
      - Failing case
@@ -29,8 +33,14 @@ yet, and this table records their results once they are.
      - Each gate enable is forced high while its region's synchronized reset is
        asserted. The minimum reset length covers the synchronizer, the enable
        register, the gate latch and the region's own reset.
-     - * four-state reset simulation after each reset
-       * bench run with rst_line_n alone in mid-traffic at 16 cycles, to be named
+     - * test=resets_line,seed=1: rst_line_n alone for 16 cycles at six points of
+         a transfer in mid-traffic, then all resets together at their minimum
+         lengths
+       * test=resets_fab_cfg,seed=1: rst_fab_n alone for 16 cycles at eight points
+       * the RTL's assertions that no work reaches a closed region, in every
+         testbench run
+       * four-state simulation after each reset: not covered yet, the project's
+         four-state reset script will cover it
    * - DR-2
      - rst_fab_n alone clears an ingress FIFO's write pointer from 37 to 0 in one
        edge while the read side is at 35. Several Gray bits change at once, and the
@@ -40,8 +50,10 @@ yet, and this table records their results once they are.
      - Each crossing between clk_fab and clk_line resets on either reset. Each side
        synchronizes the other's reset, both halves stay in reset until both have
        left it, and tready and the credit valid are low meanwhile.
-     - bench runs with rst_fab_n alone and rst_line_n alone in each cycle of a FIFO
-       transfer, checking that no stale word reaches a ring, to be named
+     - * test=resets_fab_cfg,seed=1: rst_fab_n alone in each of the 8 clk_fab
+         cycles after a taken beat, every frame checked at the far end
+       * test=resets_line,seed=1: rst_line_n alone at 6 clk_line offsets after a
+         beat
    * - DR-3
      - A client holds 90 of the 96 words of a frame when rst_fab_n pulses. The
        packet buffer is told of 38 free words and starts a new frame, the old frame
@@ -50,8 +62,10 @@ yet, and this table records their results once they are.
      - A reset that includes rst_fab_n rewinds each client's write pointer to its
        last frame boundary before free space is counted. After rst_line_n alone the
        fab side drops the rest of each frame in progress (DR-16).
-     - bench run with rst_fab_n alone in mid-frame, then traffic on the same client
-       that must arrive intact, to be named
+     - * test=resets_fab_cfg,seed=1: rst_fab_n alone in mid-frame, then traffic on
+         every client, which must arrive intact
+       * test=resets_line,seed=1: rst_fab_n and then rst_line_n with a frame
+         queued for client 9
    * - DR-4
      - A client has 60 words queued and 68 credits at the packet buffer when
        rst_cfg_n is asserted alone. Advertising 68 free words again would let the
@@ -60,9 +74,12 @@ yet, and this table records their results once they are.
      - The full advertisement follows only a reset that included rst_fab_n. After
        rst_line_n alone the fab side tops up the credits (DR-19). After rst_cfg_n
        alone no credits are sent.
-     - the bench's packet-buffer model, which checks in every run that held and
-       unreturned credits never exceed 128 words and 8 descriptors, with a run of
-       each reset alone, to be named
+     - * the testbench's packet-buffer model, which fails any run in which a
+         client's held and unreturned credits exceed 128 words or 8 descriptors,
+         and ends every test by draining to exactly 128 and 8
+       * test=resets_fab_cfg,seed=1: rst_fab_n alone, and rst_cfg_n alone with no
+         credit event allowed after it
+       * test=resets_line,seed=1: rst_line_n alone
    * - DR-5
      - Client 5 has been read to word 40 of a frame on VCG 2 when firmware moves it
        to VCG 7, which starts reading the same ring. Both GFP frames are corrupt and
@@ -71,8 +88,9 @@ yet, and this table records their results once they are.
      - A client's VCG, enable and weight are read when its frame is picked. A client
        with a frame picked or in progress cannot be picked by another VCG, so a
        move takes effect at a frame boundary.
-     - bench run that moves, reweights and disables clients under traffic and checks
-       every frame at the far end, to be named
+     - test=reconfigure,seed=1: 14 moves, reweights and disables under traffic,
+       every frame checked at the far end, and a client parked on VCG NUM_VCG that
+       must never be picked
    * - DR-6
      - The clock pins of the far north-west banks are about 341 um from the clk_line
        pin. With RVT wire at 0.55 ps/um and about 90 ps in the port buffer and AO22
@@ -80,63 +98,81 @@ yet, and this table records their results once they are.
      - serious
      - LVT or SLVT trunk, muxes and gates, the north row flipped so its clock pins
        face the central channel, and a budget of 70 + 125 + 40 + 100 = 335 ps.
-     - * trial tree at the first placement
-       * insertion and skew script on each routed database at each corner
+     - * run rtl-cts-trial-3: the tree builder's tree, without the hand-built
+         trunk, gives 357.3 to 373.7 ps, so the limit is still missed and the
+         fault is open until the trunk is built
+       * insertion and skew on each routed database at each corner: not covered
+         yet, the project's trunk plan script will cover it once the block is
+         routed
    * - DR-7
      - An enable register placed on the bare trunk next to its gate is clocked well
        before the leaves. It breaks the 80 ps skew limit and loses that early
        arrival from the time left for the enable decode.
      - serious
      - The ungated flops hang on balanced ungated leaves. Each unit's wake is
-       decided two cycles ahead and registered next to its gate.
-     - * gate-enable slack and skew report from the routed database
-       * gating checks in the sign-off timing
+       decided a cycle ahead and registered next to its gate.
+     - * run rtl-cts-trial-1: the enable registers sit on balanced leaves, about
+         260 ps after their gates' clock pins
+       * gate-enable slack and skew from the routed database, and the gating
+         checks of sign-off's timing: not covered yet, the trunk plan script and
+         sign-off will cover them once the block is routed
    * - DR-8
      - A 65-byte frame needs 5 ring words in 9.6 cycles, which is 0.52 reads a cycle
        and more than the 0.5 first budgeted.
      - minor
      - The budget is ceil(L/16) reads in (L + 12)/8 cycles. The queue reads in
        consecutive cycles and a read never waits.
-     - * bench run test=workload
-       * bench run of 65-byte frames on one VCG at 8 bytes a cycle, to be named
+     - * test=one_vcg,seed=1: 65-byte frames of two clients on VCG 7, which owns
+         every timeslot, measured against 8 bytes a cycle
+       * test=workload,seed=1
    * - DR-9
      - The descriptor table is 42 um tall and cannot be turned, because its pins are
        on M4, so it does not fit the central channel.
      - minor
      - It stands east of the bank rows.
-     - * CI placed-design check of macro legality and orientation
-       * sign-off macros check
+     - * run rtl-flow-3: the placed-design check finds the descriptor table in its
+         planned orientation and all 23 macros inside the core without overlap
+       * sign-off's macros check: not covered yet, the first whole sign-off run
+         will cover it
    * - DR-10
      - About 8,000 scan flops of 0.36 um2 and about 15,000 hold buffers on the
        roughly 3,000 SRAM inputs take cell area past 10,000 um2.
      - minor
-     - The outline is sized at 0.2 um2 a cell with the hold buffers counted, and the
-       first synthesis count replaces the estimate.
-     - * first synthesis cell count
-       * utilization check
+     - The outline is sized at 0.2 um2 a cell, which leaves room for the hold
+       buffers, from the count of the first synthesis.
+     - * the first synthesis (run record "First synthesis and the number of
+         VCGs"): 91,651 cells at 16 VCGs and 81,607 at 12
+       * run rtl-flow-3: outline from 84,945 standard cells, utilization 48.8% at
+         the floorplan and 49.9% placed
+       * hold repair: not covered yet, the growth it brings will be known from the
+         first routed run
    * - DR-11
      - The power-density peak in the north-west falls on a bank, which the keep-out
        must not overlap.
      - minor
      - The keep-out stays in the gap between the first two north pairs, and the banks
        are re-placed around it if the power map moves the site.
-     - * floorplan check of the keep-out
-       * first power map
+     - * run rtl-flow-3: the placed-design check finds the keep-out between the
+         first and second north pairs, with no cell, row or M1 to M4 supply shape
+         in it
+       * first power map: not covered yet, the power analysis on the workload will
+         cover it
    * - DR-12
      - The first syncs after a reset have no prediction to match and would count as
        errors. A late sync contradicts a swap that has already been taken.
      - minor
      - Lock after two equal spacings. Errors are counted and swaps taken only in
        lock, and a contradicted swap sets STATUS[4].
-     - bench run checking that ALIGN_ERRORS stays 0 with regular syncs after reset,
-       and a swap at a frame boundary with both calendars checked at the far end,
-       to be named
+     - test=calendar,seed=1: ALIGN_ERRORS 0 with regular syncs after reset, a swap
+       at a frame boundary with both calendars checked at the far end, a late sync
+       counted once, and a contradicted swap that sets STATUS[4]
    * - DR-13
      - The master repeats a request whose acknowledge was lost in rst_cfg_n.
      - minor
      - Reads have no side effects and nothing increments automatically. CAL_SWAP is
        covered by DR-20.
-     - bench run with rst_cfg_n alone in each cycle of an access, to be named
+     - test=resets_fab_cfg,seed=1: rst_cfg_n alone at 10 points of an access to
+       STATUS_CLEAR, ID and CLIENT, each access repeated and its result checked
    * - DR-14
      - A legal null last beat would shift a client's later frames by one word and
        leak a credit.
@@ -144,16 +180,20 @@ yet, and this table records their results once they are.
      - Null last beats are dropped with their credit returned at once, frames with a
        hole are discarded and counted, and the descriptor keeps the length in bytes
        and in words.
-     - bench run with null last beats, frames of one null beat and holed frames, to
-       be named
+     - test=reconfigure,seed=1: null last beats, frames of one null beat, holes in
+       middle and last beats, and a hole followed by a null last beat, with
+       DISCARDED and NULL_BEATS checked against what was sent
    * - DR-15
      - An idle pattern repeated before the calendar is loaded does not form idle
        frames on every member, because each member always sits in the same lane.
      - minor
      - All lanes carry the fill byte 0x00 until firmware enables the
        distributor, and the far-end receivers stay out of delineation until then.
-     - * stated in the interface specification
-       * bench run checking the fill and the first beat after enable, to be named
+     - * every testbench run: the far-end checker fails any beat that is not 0x00
+         while the distributor is disabled, and starts each stream at the first
+         enabled beat
+       * test=calendar,seed=1: an enable written and cleared between two frame
+         starts, which must have no effect
    * - DR-16
      - A client on a one-STS-3c VCG frees about one word per 1,000 cycles, so the
        packet buffer must interleave beats of different clients, which the
@@ -163,18 +203,24 @@ yet, and this table records their results once they are.
      - Frames of different clients may interleave beat by beat. Frame assembly and
        the drop-to-tlast state are per client. After rst_line_n alone the rest of
        every frame in progress is dropped.
-     - bench run with interleaved beats on VCGs of unequal size and rst_line_n alone
-       in mid-interleave, to be named
+     - * test=resets_line,seed=1: beats of 32 clients interleaved over 12 VCGs of
+         unequal size, and rst_line_n alone in mid-interleave
+       * test=mixed,seed=2: frames of 1 to 2,048 bytes with gaps on both sides
    * - DR-17
      - A swap removes the last timeslot of a VCG while one of its client's frames is
        in progress. The VCG's FIFO is not read again, the frame does not end, the
        busy state stays set, and the client hangs.
      - serious
-     - When a swap leaves a VCG without timeslots, its current and prefetched frames
-       are aborted with their credits returned and busy cleared, and its FIFO and
-       window are emptied.
-     - bench run with a swap that removes a VCG in mid-frame, checking ABORTED, the
-       credits and the client's next frame on another VCG, to be named
+     - When a VCG named in one full calendar cycle is missing from the next, its
+       current and picked frames are aborted with their credits returned and busy
+       cleared, its FIFO and window are emptied, and its context returns to an idle
+       frame with a scrambler state of 0. Firmware moves the VCG's clients to other
+       VCGs before the swap.
+     - * test=flush,seed=1: six VCGs and then the other six lose every timeslot
+         under traffic, with ABORTED, the credits and the restart of every VCG
+         with idle frames checked
+       * test=calendar,seed=1: a swap takes every timeslot from VCG 3 while it
+         holds a frame in progress and a picked frame
    * - DR-18
      - One client alone on a VCG that owns the line sends eight 64-byte frames and
        then a 1,536-byte frame. If a frame needed a descriptor credit to start, the
@@ -183,8 +229,10 @@ yet, and this table records their results once they are.
      - serious
      - Only a frame's last beat needs and spends a descriptor credit. The
        descriptor credit comes back when the reading of its frame starts.
-     - * bench run of that pattern at 8 bytes a cycle, to be named
-       * bench run test=workload
+     - * test=one_vcg,seed=1: bursts of 64-byte frames and then 1,536-byte frames
+         on VCG 7, which owns the line, and 1,536-byte frames of one client alone,
+         each measured against 8 bytes a cycle
+       * test=workload,seed=1
    * - DR-19
      - rst_fab_n clears the packet buffer's credits and the block starts to
        advertise. An rst_line_n that follows cuts the advertisement off, and
@@ -194,8 +242,10 @@ yet, and this table records their results once they are.
      - The fab side tracks, per client, the credits that the packet buffer holds,
        keeps them through rst_line_n, and after rst_line_n alone tops each client up
        to 128 words and 8 descriptors.
-     - bench run with rst_fab_n followed by rst_line_n at several spacings, with the
-       credit checks of DR-4, to be named
+     - * test=resets_line,seed=1: rst_fab_n and then rst_line_n 800 ns apart, with
+         the credit checks of DR-4
+       * other spacings: not covered yet, more spacings in test=resets_line will
+         cover them
    * - DR-20
      - Firmware writes the calendar swap and loses the acknowledge in rst_cfg_n. Its
        repeated write arms a second swap, which restores the old calendar at the
@@ -203,5 +253,17 @@ yet, and this table records their results once they are.
      - serious
      - The swap write names the bank to make active. A write that names the bank
        already active or already armed does nothing.
-     - bench run with rst_cfg_n alone during a CAL_SWAP write and the repeated
-       write, checking the active bank and the far-end data, to be named
+     - test=calendar,seed=1: a CAL_SWAP write cut by rst_cfg_n and repeated, and
+       repeated again after the swap, with STATUS, the CAL_SWAP read-back and the
+       far-end data checked
+
+Two limits of the design as built were found in the RTL after the review, and the
+specifications state them:
+
+- NUM_VCG from 17 to 20 gives each VCG a FIFO of 6 words, which runs dry for a VCG
+  that is read in every cycle (the window model run, section Window size). Only 12
+  to 16 are supported, and NUM_VCG is 12.
+- The fix of DR-17 relies on firmware. A client that is left on a VCG that loses
+  its timeslots, or is moved to a VCG that has none, is picked there and waits with
+  its frame until that VCG has timeslots again (interface specification, section
+  Flush).

@@ -20,8 +20,9 @@ Numbers that are parameters of the design:
      - Value
      - Meaning
    * - NUM_VCG
-     - 16
-     - number of VCGs (12 to 20 accepted), numbered 0 to NUM_VCG - 1
+     - 12
+     - number of VCGs, numbered 0 to NUM_VCG - 1 (12 to 16 supported, see the
+       design specification, section Number of VCGs)
    * - MAP_LATENCY
      - 6
      - clk_line cycles from map_req to its answer, at most 8, the same in all states
@@ -177,7 +178,8 @@ Client stream (west)
      - 1
      - clk_fab
      - out 0.512
-     - the block takes the beat, low in reset and while the ingress FIFO is full
+     - the block takes the beat, low in reset, after a reset until every client's
+       free space has been reported, and while the ingress FIFO is full
 
 Credits (west)
 --------------
@@ -337,22 +339,23 @@ takes one word of the client's ring, whatever its tkeep.
    * - frame whose only beat is null
      - Nothing is sent. The word credit and the descriptor credit are returned.
        NULL_BEATS counts one, and DISCARDED does not count.
-   * - hole (a non-last beat with tkeep not 0xFFFF, or a last beat with tkeep not
-       contiguous from byte 0 and not 0)
+   * - hole (a non-last beat with tkeep not 0xFFFF, tkeep 0 included, or a last
+       beat with tkeep not contiguous from byte 0 and not 0)
      - The frame is discarded. The rest of it, up to and including tlast, is
        dropped. All word credits and the descriptor credit of the frame are
        returned. DISCARDED counts one.
    * - hole and then a null last beat
      - Discarded as for a hole. DISCARDED and NULL_BEATS each count one.
    * - frame of 1 to 2,048 bytes
-     - Sent intact and in order. Line rate holds from 64 to 1,536 bytes (see the
-       design specification, section Rate and credit budgets).
+     - Sent intact and in order. Line rate holds from 64 to 1,536 bytes under the
+       condition of the Credits section (the design specification, section Frame
+       lengths, gives the other lengths).
    * - frame of more than 2,048 bytes
      - Not supported. The packet buffer runs out of credits for that client before
        the last beat, and the client stops until rst_fab_n or rst_line_n.
 
-The block does not check that the packet buffer holds a credit for a beat. A beat
-sent without one has no defined outcome.
+The block does not check that the packet buffer holds a credit for a beat, apart
+from an assertion in simulation. A beat sent without one has no defined outcome.
 
 
 Credits
@@ -376,9 +379,10 @@ event in any cycle.
    * - Credit
      - Returned when
    * - word of a frame that is sent
-     - the encapsulator reads that ring word, in ring order, a word at a time
+     - after the encapsulator has read the last byte of that ring word, in ring
+       order
    * - descriptor of a frame that is sent
-     - the reading of that frame starts
+     - when the reading of that frame starts
    * - null last beat
      - at once, by the fab side
    * - words and descriptor of a discarded frame
@@ -388,12 +392,19 @@ event in any cycle.
    * - credits after a reset
      - see Resets
 
-The order in which events come back, between clients and within one client, is
-free. Each credit comes back once. A test should compare sums per client.
+An event carries everything that its client has freed since its last event, so
+credits freed one at a time may come back in one event. The order in which events
+come back, between clients and within one client, is free. Each credit comes back
+once. A test should compare sums per client.
 
-Line rate with 1,536-byte frames needs the packet buffer to send a beat within
-about 33 ns (26 clk_fab cycles) of the credit event that allows it. The design
-specification, section Credits, derives this from the credit loop.
+Line rate with 1,536-byte frames from one client alone on the whole line needs the
+credit loop to close in time. If d_pb is the packet buffer's time from
+fab_credit_valid to the clk_fab edge on which the block takes the beat that the
+credit allows, and T_pick is the block's time from the descriptor write to the
+start of the frame, then d_pb + T_pick must be at most 40.9 clk_line cycles
+(32.9 ns). The design specification derives this in section Credit loop. T_pick
+has not been measured. At the 12 cycles that the derivation assumes, d_pb may be
+up to about 29 clk_line cycles (23 ns, 18 clk_fab cycles).
 
 At any time, and for each client, the word credits that the packet buffer holds,
 plus the beats it has sent whose credits have not come back, never exceed 128. When
@@ -479,9 +490,12 @@ next, is held during core headers and idle frames, and is 0 after rst_line_n and
 after a flush of the VCG.
 
 A VCG's byte stream is a string of GFP frames and idle frames with nothing between
-them. A frame or an idle frame may start at any byte of a beat. When a frame ends,
-the next frame starts at once if the scheduler has picked one for the VCG.
-Otherwise one idle frame is sent, and the choice is made again at its end.
+them. A frame or an idle frame may start at any byte of a beat. The stream is built
+in words of 8 bytes. When a frame or an idle frame ends inside a word, the next
+frame starts at once if the scheduler has picked one for the VCG by the time that
+word is built. Otherwise idle frames fill the rest of the word, the last of them
+running into the next word where needed, and the choice is made again where it
+ends.
 
 
 Scheduling
@@ -522,7 +536,10 @@ VCG v's stream when all of these hold:
 - the distributor is enabled (STATUS[3] is 1),
 - the entry is assigned to v and v is below NUM_VCG,
 - VCG v is ready (its FIFO and window have filled since reset or its last flush),
-- the beat is served from the primed calendar read-ahead.
+  as seen when the calendar word of the beat was read ahead, so a lane turns to
+  data at a beat boundary,
+- the beat is served from the primed calendar read-ahead (not one of the fill
+  beats after a realignment, see Frame sync).
 
 All other lanes carry the fill byte 0x00. Until firmware enables the distributor,
 all lanes of all beats carry 0x00, and the far-end GFP receivers stay out of
@@ -550,7 +567,7 @@ and locks to the frame:
      - the second sync
      - its distance from the first becomes the spacing S, and it becomes beat 0
    * - VERIFY
-     - a later sync at spacing S
+     - a later sync at the predicted start, at spacing S
      - beat 0, go to LOCK
    * - VERIFY
      - a later sync at another spacing
@@ -562,20 +579,43 @@ and locks to the frame:
      - a sync at any other beat
      - ALIGN_ERRORS counts one, beat 0, back to VERIFY with this sync as the first
 
-Out of lock, each sync makes its beat beat 0. After such a realignment, the first
-beats that the primed read-ahead cannot serve carry fill in all lanes. A predicted
+Once a spacing S has been measured, a frame start is predicted every S beats, in
+VERIFY as well as in LOCK, and the prediction is kept when LOCK is lost. A predicted
 start in LOCK with no sync is not an error. STATUS[2] is 1 in LOCK. rst_line_n
 returns the distributor to HUNT.
+
+A sync that makes its beat beat 0 at a beat that was not predicted, and a sync that
+sets a new spacing, restart the calendar read-ahead. That sync beat and the 9 beats
+after it (10 beats, RESTART_FILL_BEATS) carry 0x00 in every lane, and no VCG's
+stream advances for them. The beat 10 beats after the sync is served again.
+
+The spacing S must be at least 32 beats. Shorter SONET frames are not supported,
+and an assertion in the RTL flags them.
 
 Enable and swap
 ---------------
 
-The enable (CONTROL[0]) and an armed swap are taken only at a predicted frame start
-in LOCK. The distributor samples CONTROL[0] at each such start, and STATUS[3] shows
-the value in effect. A value written and overwritten between two starts has no
-effect. A swap is taken at the first predicted start in LOCK after it is armed,
-whether or not the distributor is enabled. From that beat on, the new bank is
-active.
+The enable (CONTROL[0]) and an armed swap act only at a predicted frame start in
+LOCK. The distributor decides at the frame start when its read-ahead reads word 0
+of that frame, up to 8 beats before that beat is requested, and the change takes
+effect with the first beat of that frame. STATUS[1] and STATUS[3] change two
+cycles after that beat's map_req. The first frame start at which either can act
+is therefore the one after lock is gained. Out of lock, the enable in effect and
+an armed swap are kept.
+
+- Enable: at each such frame start, CONTROL[0] is compared with the enable in
+  effect. The distributor is turned on only when every VCG is ready, and otherwise
+  it waits for a later frame start. It is turned off without condition. STATUS[3]
+  shows the value in effect. A value written and overwritten between two starts
+  has no effect.
+- Swap: the swap is taken at the first such frame start after it is armed,
+  whether or not the distributor is enabled, and from that beat on the new bank is
+  active. A frame start at which a calendar access uses the armed bank in the same
+  cycle does not take the swap, and the next predicted start does. The register
+  port performs one access at a time, so accesses from the ports do not meet a
+  swap in this way.
+- A realignment between the decision and its beat drops both with the read-ahead.
+  The swap stays armed, and both are decided again at a later frame start.
 
 A swap taken at a predicted start is contradicted when no sync arrives at that
 start, or when a sync arrives at another beat before the next predicted start.
@@ -584,19 +624,30 @@ STATUS[4] is then set. The swap stays taken.
 Flush
 -----
 
-After a swap, the distributor checks over the first full calendar cycle (192 beats)
-which VCGs have at least one assigned timeslot. While enabled, it checks each full
-cycle. A VCG below NUM_VCG with no timeslot is flushed:
+A VCG loses its timeslots when it is named in one full calendar cycle (words 0 to
+191 read in a row from one bank) and not in the next. This is checked at the end of
+every full cycle, enabled or not, and a swap is the usual cause. An entry counts
+when it is assigned and names a VCG below NUM_VCG, whether or not the VCG is ready.
+A VCG that loses its timeslots is flushed at once, one VCG at a time:
 
-- its frame in progress and its prefetched frame are aborted, and ABORTED counts one
-  for each,
-- their words and descriptors are freed and their credits returned,
+- its frame in progress in the encapsulator and its picked next frame are aborted,
+  and ABORTED counts one for each (0, 1 or 2 for one flush),
+- their remaining words and descriptors are freed and their credits returned,
 - the clients' busy state is cleared, so they can be picked again,
-- the VCG's FIFO and window are emptied, and its context, scrambler included, returns
-  to its reset state.
+- the VCG's FIFO and window are emptied, and its context returns to an idle frame
+  with a scrambler state of 0.
 
-The aborted GFP frame is cut where it stood. If the VCG gets timeslots again, they
-carry fill until the VCG is ready, and its stream then starts with idle frames.
+The aborted GFP frame is cut where it stood. Words that had already left the
+encapsulator are dropped with the FIFO and window, and a frame whose last byte was
+among them is lost without being counted in ABORTED, because its credits had
+already come back. If the VCG gets timeslots again, they carry fill until the VCG
+is ready, and its stream then starts with an idle frame.
+
+The flush does not move clients. Move the clients of a VCG to other VCGs before the
+swap that removes its timeslots. A client that is still on the VCG is picked again
+after the flush, and its frame, and so the client, waits until the VCG has
+timeslots again. The same holds for a client moved to a VCG that had no timeslot in
+the last full calendar cycle, since no flush is taken for such a VCG.
 
 
 Calendar format
@@ -624,18 +675,22 @@ a beat and from beat to beat. The calendar memories are not reset, and their
 contents are undefined after power-up.
 
 Firmware sees each word as two registers. CALb[w].0 holds entries 0 to 3 (bits
-[31:0]) and CALb[w].1 holds entries 4 to 7 (bits [63:32]). A write of CALb[w].0 only loads
-a holding register in clk_line. A write of CALb[w].1 writes the whole word, with
-the written value as the high half and the holding register as the low half. There
-is one holding register for both banks and all words, so always write the low half
-of a word immediately before its high half. A read of either half returns that half
-of the stored word, not the holding register.
+[31:0]) and CALb[w].1 holds entries 4 to 7 (bits [63:32]). A write of CALb[w].0
+only loads a holding register in clk_line. A write of CALb[w].1 writes the whole
+word, with the written value as the high half and the holding register as the low
+half. There is one holding register for both banks and all words, so always write
+the low half of a word immediately before its high half. A read of either half
+returns that half of the stored word, not the holding register. The holding
+register is 0 after rst_line_n, so a high-half write performed after that reset
+without a new low-half write stores a low half of 0.
 
 The bank that is active, and a bank that is armed to become active, cannot be
-accessed. A read of it, or a write of its high half, is refused. The write does
-nothing, the read returns 0, and STATUS[5] is set. A write of a low half is never
-refused, because it only loads the holding register. After rst_line_n, bank 0 is
-active, so you load bank 1, arm a swap to bank 1, and enable the distributor.
+accessed. A read of it, or a write of either half, is refused. A refused write
+does nothing (a refused low-half write leaves the holding register unchanged), a
+refused read returns 0, and STATUS[5] is set. While a swap is armed, both banks
+are refused, because the armed bank is always the inactive one. After rst_line_n,
+bank 0 is active, so you load bank 1, arm a swap to bank 1, and enable the
+distributor. Both take effect once the distributor is in lock.
 
 
 Register port
@@ -657,36 +712,42 @@ performs the access in clk_line, where the registers are.
        all four until you see cfg_ack high.
    * - 2
      - clk_cfg edge C0
-     - The block registers the request and its fields in clk_cfg.
+     - The block registers cfg_req.
    * - 3
+     - next clk_cfg edge
+     - If the clk_line half is idle, the block copies the fields and raises its
+       request level towards clk_line. Otherwise it waits for the clk_line half to
+       become idle.
+   * - 4
      - 2 to 3 clk_line edges
      - The request crosses into clk_line through a two-flop synchronizer.
-   * - 4
-     - next clk_line edge
-     - The access is performed and read data are registered. A calendar access
-       takes a few more clk_line cycles through the calendar port.
    * - 5
-     - next clk_line edge
-     - The block's acknowledge level rises.
+     - 3 more clk_line edges
+     - The fields are copied and decoded, the access is performed, and the
+       acknowledge level rises. A calendar access adds 3 clk_line cycles for a
+       write or a refused access and 4 for a read.
    * - 6
-     - 2 to 3 clk_cfg edges
-     - The acknowledge crosses into clk_cfg and cfg_ack rises from a register, with
-       cfg_rdata valid for a read.
+     - 2 to 3 clk_cfg edges, and the next edge
+     - The acknowledge crosses into clk_cfg. On the next edge cfg_ack rises from a
+       register, with cfg_rdata valid for a read, and the request level towards
+       clk_line falls.
    * - 7
      - any later edge
      - You drop cfg_req. You may change the other fields from then on.
    * - 8
-     - as steps 2 to 6
-     - The low request crosses to clk_line, the acknowledge level falls and
-       crosses back, and cfg_ack falls. cfg_rdata may then change.
+     - the edge after the one that samples cfg_req low
+     - cfg_ack falls. cfg_rdata may then change.
    * - 9
      - any later edge
-     - You may raise the next request once you have seen cfg_ack low.
+     - You may raise the next request once you have seen cfg_ack low. The block
+       starts it once the clk_line half has seen its request level fall and has
+       returned to idle, which it learns through a second synchronizer.
 
-cfg_ack rises on the 3rd to 5th clk_cfg edge after C0, and no later than the 8th.
-It falls within 8 clk_cfg edges after the edge that samples cfg_req low. cfg_ack
-rises and falls once for each request. cfg_rdata holds its value while cfg_ack is
-high and has no meaning for a write.
+For a register access, cfg_ack rises on the 4th to 6th clk_cfg edge after C0, and
+for a calendar access on the 5th to 7th. It never rises later than the 8th edge
+unless a reset intervenes or the previous access still occupies the clk_line half.
+cfg_ack rises and falls once for each request. cfg_rdata holds its value while
+cfg_ack is high and has no meaning for a write.
 
 
 Register map
@@ -723,7 +784,8 @@ reset.
      - 0
      - dist_enable
      - 0
-     - enable requested, taken at a predicted frame start in LOCK
+     - enable requested, taken at a predicted frame start in LOCK (see Enable and
+       swap)
    * - 0x0008
      - CAL_SWAP
      - RW
@@ -802,14 +864,15 @@ reset.
      - 15:0
      - count
      - 0
-     - frames aborted when their VCG lost its timeslots
+     - frames aborted by a flush when their VCG lost its timeslots (see Flush)
    * - 0x0020
      - NULL_BEATS
      - RO
      - 15:0
      - count
      - 0
-     - null last beats dropped
+     - null last beats dropped, including one that ends a frame that is being
+       dropped after a hole or after rst_line_n alone
    * - 0x0100 + 4c
      - CLIENT[c], c = 0 to 31
      - RW
@@ -860,8 +923,8 @@ reset.
      - none
      - calendar bank 1, high half of word w
 
-The four counters saturate at 0xFFFF and clear only with rst_line_n. An event counts
-one even when another event of the same counter falls in the same cycle. Calendar
+The four counters saturate at 0xFFFF and clear only with rst_line_n. Every event
+is counted, including the two frames that one flush can abort at once. Calendar
 addresses for words 192 to 255 (0x1600 to 0x17FF and 0x2600 to 0x27FF) are not
 listed, so they read 0 and ignore writes without a refusal.
 
@@ -887,9 +950,11 @@ Ports during and after a reset
    * - s_axis
      - tready is low while rst_fab_n or rst_line_n is in effect on the fab side. A
        beat that you offer waits.
-     - tready rises once both are released, and a beat is taken in the first cycle
-       with tready high. After a reset that included rst_fab_n, the packet buffer
-       has no credits until the block advertises them.
+     - tready stays low until the block has reported every client's free space in
+       32 credit events, about 48 ns after both sides have left reset. A beat is
+       then taken in the first cycle with tready high. After a reset that included
+       rst_fab_n, the packet buffer has no credits until the block advertises
+       them.
    * - fab_credit
      - fab_credit_valid is low.
      - Events may start in the first cycle after release.
@@ -904,7 +969,8 @@ Ports during and after a reset
      - A request that is high when the reset ends is taken as a new access.
    * - cfg, rst_line_n
      - The request waits, because the clk_line half is in reset.
-     - The access is performed on the reset state of the registers.
+     - The access is performed on the reset state of the registers. A calendar
+       high-half write then stores a low half of 0 (see Calendar format).
 
 An access that meets rst_line_n may be performed before the reset, after it, or both.
 A write performed only before it is lost to the reset. A read that was acknowledged
@@ -916,7 +982,7 @@ block performs it again, and the result is the same as one access. Reads have no
 side effects. CONTROL, CLIENT and the calendar halves store what is written, and the
 holding register keeps its value through rst_cfg_n. A repeated CAL_SWAP write names
 a bank that is by then armed or active, and does nothing. A repeated STATUS_CLEAR
-clears bits that are already clear.
+clears the sticky bits again.
 
 Credits after resets
 --------------------
@@ -941,8 +1007,9 @@ survive rst_line_n and clear with rst_fab_n.
        queued and not started
    * - rst_line_n alone
      - The fab side drops the rest of each frame in progress, up to and including
-       its tlast, and returns its credits at once. It tops each client up to 128
-       words and 8 descriptors. Queued frames are lost.
+       its tlast, and returns its credits at once. A null last beat that ends such
+       a frame is counted in NULL_BEATS. The fab side then tops each client up to
+       128 words and 8 descriptors. Queued frames are lost.
      - 128 and 8
    * - rst_cfg_n alone
      - Nothing beyond the usual returns.
@@ -985,6 +1052,10 @@ start of the clk_line cycle in which it performs the access.
        after the distributor's last read of it. No access ever touches a bank that
        the distributor may still read. Wait for STATUS[1] to be 0 before you load
        the new standby bank.
+   * - calendar access in the cycle in which a frame start would take the swap
+     - The swap waits for the next predicted frame start (see Enable and swap).
+   * - swap and enable due at the same frame start
+     - Both take effect with the same beat.
    * - CAL_SWAP write in the cycle a swap is taken
      - Judged against the state before the swap, so it names the active or the
        armed bank and does nothing.
@@ -995,29 +1066,40 @@ start of the clk_line cycle in which it performs the access.
    * - CAL_SWAP write repeated after rst_cfg_n
      - Does nothing, since the bank it names is armed or already active.
    * - STATUS_CLEAR in the cycle a sticky bit is set
-     - The bit stays set.
-   * - CLIENT[c] write in the cycle a frame of c is picked
-     - The pick uses the old value, and the new value applies from the next pick.
+     - The clear wins, and the event of that cycle is not recorded.
+   * - CLIENT[c] write while a frame of c is being picked
+     - The pick may use the old or the new value. Either way the frame is picked
+       for one VCG and finishes there, and the new value applies from the next
+       pick.
    * - client moved, reweighted or disabled while its frame is in progress
      - The frame in progress and a frame already picked finish on the old VCG. No
        other VCG picks the client until both are done. Its next frame is picked with
        the new values. A disabled client keeps its queued frames and their credits.
    * - client moved to a VCG with no timeslot
-     - Its next frame is picked on that VCG and aborted by the next flush check.
+     - Its next frame is picked on that VCG and waits there, with the client, until
+       the VCG has timeslots (see Flush).
+   * - client left on a VCG that loses its timeslots
+     - The flush aborts its frames, but it is picked again on that VCG, and that
+       frame and the client wait until the VCG has timeslots (see Flush).
+   * - scheduler pick for a VCG that is being flushed
+     - Kept as the VCG's next frame after the flush.
    * - queue read and write in one bank in one cycle
      - The read wins and the write waits. Only timing changes. If the ingress FIFO
        fills, s_axis_tready drops.
    * - queue read and write of the same ring word
-     - Cannot happen. A word's credit returns only after its read data have been
-       taken, so a new beat cannot reach the word before the read.
+     - Cannot happen. A word is freed when its read is issued, and a beat sent
+       against that credit takes at least 20 clk_line cycles to reach the queue,
+       long after the read has left the bank.
    * - descriptor write and scheduler read in one cycle
      - The read wins and the write waits. The frame becomes eligible one or more
        cycles later, and a client's frames keep their order.
    * - beats of two clients interleaved
      - Allowed in any pattern. Each frame is built from its own client's beats in
        the order they arrive.
-   * - two flushes or two aborts in one cycle
-     - ABORTED counts each frame.
+   * - two VCGs lose their timeslots in one calendar cycle
+     - They are flushed one after the other.
+   * - one flush aborts two frames
+     - ABORTED counts both.
    * - credit events from several sources for one client
      - Sent one per cycle, in a free order. Each credit comes back once.
    * - null last beat, hole, frame whose only beat is null

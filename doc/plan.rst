@@ -9,10 +9,10 @@ rosendale_gfp is the transmit slice of an Ethernet-over-SONET mapper. It takes
 client frames from the packet buffer, wraps each in a GFP-F frame with a linear
 extension header, and spreads the GFP byte stream of each virtual concatenation
 group (VCG) over that group's STS-1 timeslots as the SONET mapper asks for data.
-The slice serves 32 clients and 16 VCGs over 1,536 timeslots, and carries 8 bytes
-in each clk_line cycle (79.6 Gb/s at 1244.16 MHz) for any mix of VCG sizes. Four
-such slices tile the transmit side of the mapper, which is why the outline is a
-1.5:1 rectangle.
+The slice serves 32 clients and NUM_VCG VCGs over 1,536 timeslots, and carries 8
+bytes in each clk_line cycle (79.6 Gb/s at 1244.16 MHz) for any mix of VCG sizes.
+Four such slices tile the transmit side of the mapper, which is why the outline is
+a 1.5:1 rectangle.
 
 Data flows from west to east:
 
@@ -26,21 +26,30 @@ Data flows from west to east:
 3. A weighted round-robin scheduler picks, for each VCG, the next client frame.
 4. The encapsulator reads the frame from the queue, adds the GFP core header,
    payload header and extension header, scrambles the payload area with the VCG's
-   own x^43 + 1 state, and writes 8 bytes a cycle into per-VCG FIFOs. When a VCG has
+   x^43 + 1 state, and writes 8 bytes a cycle into per-VCG FIFOs. When a VCG has
    no frame ready, it inserts idle frames.
 5. The distributor keeps a small window of bytes for each VCG and, for each 64-bit
    beat that the mapper requests, fills the eight byte lanes from the windows of the
    VCGs that the calendar names for those timeslots. The calendar has two banks,
    one active and one standby, and the banks swap at a SONET frame boundary.
 
-The number of VCGs is the parameter NUM_VCG, 16 by default. Values from 12 to 20
-are accepted, and the per-VCG FIFO depth is 8 words up to 16 VCGs and 6 words
-above. What the ports and registers do, cycle by cycle, is given in the interface
-specification. This document gives the structure, the budgets and the layout.
+What the ports and registers do, cycle by cycle, is given in the interface
+specification. This document gives the structure, the budgets and the layout. The
+unit sections below were written from the RTL as built.
 
-The figures below are derived from the design's rates and the kit's macro views.
-Nothing has been synthesized or placed yet, so the die size, the clock budget and
-the power figures are estimates until the first runs replace them.
+Number of VCGs
+--------------
+
+The number of VCGs is the top-level parameter NUM_VCG, 12 by default. It was set
+after the first synthesis (run record "First synthesis and the number of VCGs"),
+which gave 91,651 cells at 16 VCGs and 81,607 at 12. Both lie far above the 50,000
+first estimated, so NUM_VCG is 12, the lowest setting that the statement of work
+accepts. After the timing fixes the count at 12 is 84,968 cells (run rtl-flow-3).
+
+Settings from 12 to 16 work, with a FIFO of 8 words for each VCG. Settings from 17
+to 20 give each VCG a FIFO of 6 words, which the window model shows running dry for
+a VCG that is read in every cycle (section Window size). They are therefore not
+supported as built.
 
 
 Units and pipeline
@@ -77,7 +86,7 @@ Units and pipeline
      - gclk_encap (region 3)
      - write port of the VCG FIFO memory (fakeregfile_128x64)
      - GFP headers, HEC, scrambler, idle frames, refill of the VCG FIFOs
-   * - dist
+   * - distributor
      - gclk_dist (region 4)
      - 2 x fakeram_256x64, read port of the VCG FIFO memory
      - Calendar read-ahead, frame sync and lock, per-VCG windows and refill, lane
@@ -91,44 +100,48 @@ Units and pipeline
      -
      - Scan clock muxes, the four regional clock gates, reset synchronizers
 
-The pipeline has two fixed latencies that other units depend on. A queue read
-returns its data Q_RD_LATENCY cycles after the request (3 cycles). The mapper sees
-map_data exactly MAP_LATENCY cycles after map_req (6 cycles, at most 8), the
-same number in all states of the distributor.
+Three latencies are fixed, and other units depend on them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Latency
+     - Cycles
+     - Defined in
+   * - queue read, request to q_rd_data (Q_RD_LATENCY)
+     - 4
+     - section Read port
+   * - map_req to map_data (MAP_LATENCY), the same in every state
+     - 6
+     - section Request pipeline
+   * - VCG FIFO round trip, distributor read to the next read of the refilled word
+     - 8
+     - section Word pipeline
+
+The statement of work allows a request latency of at most 8 cycles. The FIFO round
+trip must not exceed the FIFO depth of 8 words, because a VCG that owns every
+timeslot reads its FIFO in every cycle.
 
 Two loops must close in one clk_line cycle. The encapsulator keeps one context per
-VCG (frame position, header state, scrambler state) and may write the same VCG in
-consecutive cycles, because one VCG may own every timeslot. Its context update is
-therefore a one-cycle loop with forwarding. In the distributor, each VCG's byte
-pointer advances by the number of lanes it takes in each beat, and the lane gather
-selects from all the windows into eight lanes. The pointer update is kept in one
-cycle, and the gather is spread over the stages that the fixed latency allows.
+VCG (frame position, header state, scrambler state) and may serve the same VCG in
+consecutive cycles, because one VCG may own every timeslot. The context is read and
+written in one stage, so no forwarding is needed. In the distributor, each VCG's
+byte pointer advances by the number of lanes that it takes in each beat. The lane
+counts come from the calendar read-ahead, so the pointer update is a single add,
+and the gather from all windows into eight lanes is spread over the stages that the
+fixed latency allows.
 
 A lost encapsulator cycle cannot be made up, because the distributor takes 8 bytes
 in each requested beat. The encapsulator therefore does not stall for a context
 switch, a frame boundary, a header or a queue read.
 
-.. Unit section: ingress (ingress_fab and ingress_line). Merged here.
 
-.. include:: sections/ingress.rst
+Macros
+======
 
-.. Unit section: queue, scheduler, registers and clocks. Merged here.
-
-.. include:: sections/core.rst
-
-.. Unit section: encapsulator and distributor. Merged here.
-
-.. include:: sections/dist_encap.rst
-
-
-Macros and wrappers
-===================
-
-The block holds 23 macros. Each is used only through its wrapper, which forces
-the chip enable and the write and read enables low while scan_en is high. A read
-returns data in the cycle after its request. The simulation models of the macros
-replace data on a write (the kit's own fakeram models OR it), and return an
-unknown value after a cycle without chip enable.
+The block holds 23 macros. Each is used only through its wrapper, which holds the
+enables low while scan_en is high (section Memory wrappers).
 
 .. list-table::
    :header-rows: 1
@@ -171,14 +184,9 @@ top end of that edge, and the supply pins are M4 stripes across the macro. This
 fixes the orientations in the floorplan.
 
 Two of the ingress FIFOs hold the two halves of tdata, and the third holds tkeep,
-tlast and tuser. The VCG FIFO memory holds 8 words for each of the 16 VCGs (words
-8v to 8v + 7 for VCG v). It is written by the encapsulator and read by the
-distributor, both in clk_line.
-
-The other wrappers are clock_mux (the root scan mux, built from AO22 and inverter
-cells because ASAP7 has no MUX2), clock_gate (an ICG with its test enable on
-scan_en), reset_sync (two flops on the raw reset pin) and sync_2ff (two flops for
-each single-bit or Gray-coded crossing).
+tlast and tuser. The VCG FIFO memory holds a FIFO of 8 words for each VCG (words
+8v to 8v + 7 for VCG v, so 96 of its 128 words are used at NUM_VCG = 12). It is
+written by the encapsulator and read by the distributor, both in clk_line.
 
 
 Clocks and modes
@@ -217,8 +225,9 @@ Clocks and modes
 The three functional clocks are asynchronous to each other. Each crossing goes
 through a two-flop synchronizer, single bits and Gray-coded pointers only, and is
 bounded by a maximum delay of 0.8 ns with clock latency ignored. Data words that
-cross (the register request fields and the FIFO contents) are held stable by their
-protocol until the synchronized control arrives.
+cross (the register request fields, the credit event slots and the FIFO contents)
+are held stable by their protocol until the synchronized control arrives. The
+ingress section lists its crossings.
 
 The block has two modes.
 
@@ -229,15 +238,15 @@ The block has two modes.
 ``shift``
    test_mode and scan_en are 1. The mux at each root selects scan_clk, the regional
    gates are held open by their test enable, and the macros are disabled. The ten
-   scan chains are stitched in the layout flow. Each chain stays within one clock
-   root, so no lockup latch is needed.
+   scan chains are stitched in the layout flow (section Scan). Each chain stays
+   within one clock root, so no lockup latch is needed.
 
-Insertion delay is at most 350 ps and skew at most 80 ps for clk_line and clk_fab,
-regional gates and macro clock pins included.
+Insertion delay must be at most 350 ps and skew at most 80 ps for clk_line and
+clk_fab, regional gates and macro clock pins included.
 
 
-Resets
-======
+Reset domains
+=============
 
 Each reset is asynchronous at its pin. A two-flop synchronizer on the domain clock
 turns it into a synchronous reset, because no ASAP7 scan flop has an asynchronous
@@ -245,10 +254,10 @@ reset. The domain clocks must therefore run while a reset is asserted. Both the
 start and the end of a reset reach the logic two clock edges after the pin.
 
 While a region's synchronized reset is asserted, its gate enable is forced high, or
-the gated flops would not see the edge that resets them. Each crossing between
-clk_fab and clk_line resets on either reset. Each side synchronizes the other's
-reset, and both halves stay in reset until both have left it. While either is
-asserted, s_axis_tready and fab_credit_valid are low.
+the gated flops would not see the edge that resets them (section Gate enables).
+Each crossing between clk_fab and clk_line resets on either reset. Each side
+synchronizes the other's reset, and both halves stay in reset until both have left
+it.
 
 .. list-table::
    :header-rows: 1
@@ -256,38 +265,36 @@ asserted, s_axis_tready and fab_credit_valid are low.
 
    * - Reset
      - Minimum length
-     - What it covers
+     - What sets it
    * - rst_line_n
      - 16 clk_line cycles (12.9 ns)
-     - synchronizer, enable register, gate latch and the clk_line pipelines, and
-       about 10 clk_fab cycles for the fab half of the crossings
+     - 3 cycles for the synchronizer, the enable register and the gated regions
+       (section Reset synchronizers), and 12 cycles (9.6 ns) for the crossing
+       pointers to clear on both sides (section Resets of the ingress)
    * - rst_fab_n
      - 16 clk_fab cycles (20.5 ns)
-     - synchronizer and the clk_fab pipelines, and about 25 clk_line cycles for
-       the line half of the crossings
+     - 8 cycles (10.2 ns) for the crossing pointers to clear on both sides
    * - rst_cfg_n
      - 8 clk_cfg cycles (32 ns)
-     - the clk_cfg half of the register handshake, and the return of the clk_line
-       half to idle
+     - 3 cycles for the register port, and the time for the line side to see a
+       withdrawn request (section Resets and the port)
 
-What each reset does when it is asserted alone:
+Each reset alone has this effect:
 
 ``rst_line_n``
    Resets everything in clk_line: the line side of the ingress, the rings and
    descriptors (queued frames are lost), the scheduler, the encapsulator with its
-   scrambler states, the distributor (back to hunting for frame sync, bank 0 active,
-   not enabled, no swap armed) and all registers. The calendar memories keep
-   their contents. The fab side keeps, for each client, its frame state and the
-   credits that the packet buffer holds. After the reset it drops the rest of each
-   frame that was in progress and tops each client up to 128 words and 8
-   descriptors.
+   scrambler states, the distributor and all registers. The calendar memories keep
+   their contents. The fab side keeps, for each client, the credits that the packet
+   buffer holds, drops the rest of each frame that was in progress, and tops each
+   client up to 128 words and 8 descriptors.
 
 ``rst_fab_n``
    Resets the fab side and both halves of the crossings. The packet buffer clears
    its credit counters with the same reset. The line side rewinds each client's
-   write pointer to its last frame boundary, which discards partial frames, and
-   then advertises each client's free words and descriptors. Complete frames stay
-   queued and are sent as usual, so the VCG streams are not disturbed.
+   write pointer to its last frame boundary, which discards partial frames, and then
+   advertises each client's free words and descriptors. Complete frames stay queued
+   and are sent as usual, so the VCG streams are not disturbed.
 
 ``rst_cfg_n``
    Resets only the register handshake. The configuration and status registers are
@@ -316,45 +323,34 @@ Queue writes
 The packet buffer delivers at most one 16-byte beat per clk_fab cycle, and each beat
 takes one ring word. That is 781.25/1244.16 = 0.63 writes per clk_line cycle at the
 most. Since word k of a ring is in bank k mod 16, a read and a write seldom meet in
-one bank. When they do, the read wins and the write waits in the ingress FIFO. If
-the FIFO fills, s_axis_tready drops.
+one bank. When they do, the read wins and the write waits in the queue's write
+buffer and then in the ingress FIFO. If the FIFO fills, s_axis_tready drops.
 
-Descriptor table
-----------------
+Descriptor accesses
+-------------------
 
-The table has one port. Each frame takes one write (when its last beat arrives) and
-one read (when the scheduler picks it). A 64-byte frame lasts 9.5 cycles on the
+The descriptor table has one port. Each frame takes one write (after its last word)
+and one read (when the scheduler picks it). A 64-byte frame lasts 9.5 cycles on the
 line, so two accesses per frame fit easily. The scheduler's read wins, and the write
 waits.
 
-Credits
--------
+Credit budget
+-------------
 
 The packet buffer spends one word credit for each beat, whatever its tkeep, and one
-descriptor credit for the last beat of a frame only. Non-last beats need only word
-credits. Word credits come back as the encapsulator reads ring words, and the
-descriptor credit comes back when the reading of its frame starts. Returning words
-during the frame, not at its end, is what lets one client keep a VCG busy.
+descriptor credit for the last beat of a frame only. Word credits come back as the
+encapsulator reads ring words, and the descriptor credit comes back when the
+reading of its frame starts. Returning words during the frame, not at its end, is
+what lets one client keep a VCG busy.
 
 The worst case is one client alone on a VCG that owns the whole line, sending frames
-of W words. The ring holds 128 words. While frame n is read, frame n + 1 has
-128 - W free words and must get the other W - (128 - W) from frame n. That last
-needed word of frame n is read (2,048 - 16 x W)/8 = 256 - 2W cycles before frame n
-ends. For 1,536-byte frames (W = 96) this is 64 cycles. Writing the descriptor,
-making the frame eligible, the pick and the first read of frame n + 1 take about 5
-of them. The credit loop must therefore close in at most 59 clk_line cycles
-(47.4 ns). The loop runs from the free event in clk_line, through the credit
-crossing and fab_credit_*, through the packet buffer, and back through s_axis and
-the ingress FIFO to the queue write.
-
-The block's own share of the loop is about 18 clk_line cycles (14 ns). The credit
-takes about 5 clk_fab cycles to cross and leave, and a beat takes about 2 clk_fab
-and 7 clk_line cycles to reach its ring. That leaves the packet buffer about 33 ns (26 clk_fab
-cycles) from a credit on fab_credit_* to the beat that uses it. The block's share is
-an estimate until the ingress design is timed.
-
-Descriptors do not bind before words do. With 64-byte frames, eight descriptors
-cover 76 cycles of reading, and the descriptor loop has about 71 cycles.
+of W words. A frame can complete only after the frame before it has freed its first
+2W - 128 words, which leaves 256 - 2W cycles (64 cycles for 1,536-byte frames) for
+the loop from a free, through the credit event and the packet buffer, to the new
+beat in the queue, and on to the pick of the new frame. Section Credit loop derives
+the ingress's share of this loop, and the interface specification, section Credits,
+gives what is left to the packet buffer (d_pb) together with the block's pick time
+(T_pick).
 
 Frame lengths
 -------------
@@ -366,76 +362,27 @@ Frame lengths
    * - Client frame length
      - Outcome
    * - 64 to 1,536 bytes
-     - Line rate holds, with the credit loop within 59 clk_line cycles.
+     - Line rate holds while d_pb + T_pick is at most 40 clk_line cycles.
    * - 1 to 63 bytes
-     - Carried intact and in order. The descriptor table, the scheduler and the
-       one-beat-per-frame ingress can fall behind, and the VCG then sends idle
-       frames between client frames.
+     - Carried intact and in order. The descriptor loop holds line rate from about
+       30 bytes, and frames of one beat are limited to one every 3 clk_line cycles
+       by the ingress. Frames that these limits slow down leave idle frames
+       between client frames on their VCG.
    * - 1,537 to 2,048 bytes
-     - Carried intact. The credit loop budget shrinks to 256 - 2W - 5 cycles, so a
-       client alone on a large VCG may leave idle frames between its frames.
+     - Carried intact. The loop has 256 - 2W cycles, so line rate holds up to about
+       1,840 - 8 T_pick bytes with a packet buffer that answers in one clk_fab
+       cycle. Beyond that a client alone on a large VCG leaves idle frames between
+       its frames.
    * - over 2,048 bytes
      - Not supported. The last beat would need a 129th word credit, which only the
        reading of that same frame could return, so the client stops until
        rst_fab_n or rst_line_n. The packet buffer must not send such frames.
 
+.. include:: sections/ingress.rst
 
-Distributor
-===========
+.. include:: sections/core.rst
 
-Windows and refill
-------------------
-
-The distributor keeps a window of 3 words (24 bytes) for each VCG and refills one
-8-byte word per cycle from the VCG FIFO memory. The calendar is read ahead of the
-requests, so the distributor knows, a fixed number of beats in advance, how many
-bytes each VCG will take. It refills the VCG whose window would run short first
-(earliest deadline first). Over any stretch of beats the line takes at most 8 bytes
-a beat, and the refill brings exactly 8, but a VCG that takes a few bytes a beat
-holds part of a word. The extra words of the window absorb this for any calendar.
-The reference model checks that no window runs dry, adversarial calendars
-included, and the distributor section gives the result.
-
-The encapsulator keeps each VCG FIFO full apart from words in flight. In each cycle
-it first replaces the word that the distributor read longest ago and that has not
-been replaced yet. Otherwise it fills the lowest-numbered VCG whose FIFO has room.
-A VCG read in each cycle is thus refilled in read order.
-
-A VCG whose FIFO or window is not full, after reset or after a flush, is not ready.
-Its timeslots carry the fill byte 0x00 until it is full again, and its stream then
-starts with idle frames.
-
-Frame sync and lock
--------------------
-
-The mapper marks the first beat of each SONET frame with map_frame_sync. The
-calendar read-ahead has to know a frame boundary before it arrives, so the
-distributor counts beats (request cycles) between syncs and predicts the next
-start. It locks after three syncs at two equal spacings S, and then starts a frame
-every S beats whether or not a sync comes (flywheel). In lock, a sync at any other
-beat counts as an alignment error, realigns the beat count and restarts the
-verification. The first syncs after a reset only measure the spacing and are not
-counted. After a realignment, beats that the primed read-ahead cannot serve carry
-fill, and the windows do not advance for them. The interface specification,
-section Frame sync, gives the state rules.
-
-Calendar swap and enable
-------------------------
-
-A write to CAL_SWAP names the bank to make active. The swap is armed, and it is
-taken at the next predicted frame start in LOCK. A write that names the bank that is
-already active, or already armed, does nothing, so at most one swap is armed and a
-write repeated after a lost acknowledge is harmless. The enable in CONTROL takes
-effect the same way, at a predicted frame start in LOCK.
-
-A swap taken at a predicted start is contradicted if no sync arrives at that start,
-or if a sync arrives at another beat before the next predicted start. The
-distributor then sets the sticky bit STATUS[4].
-
-When a swap leaves a VCG without a timeslot, that VCG is flushed. Its current and
-prefetched frames are aborted and their credits returned, and its FIFO, window and
-context return to their reset state. Without the flush, the client whose frame was
-in progress could not finish it and would hang.
+.. include:: sections/dist_encap.rst
 
 
 Clock trunk
@@ -447,9 +394,8 @@ next to their regions. gclk_dist is near the east edge, gclk_encap east of the b
 rows, gclk_queue in the middle of the central channel and gclk_ingress at its west
 end. Each gate is instantiated once, kept from being cloned or resized away, and
 together they must cover at least 85% of the clk_line flops. The ungated flops
-(enable registers, synchronizers, configuration registers and the east-edge input
-registers) hang on balanced ungated leaves with the same latency as the gated
-leaves, never on the bare trunk.
+(section Ungated flops) hang on balanced ungated leaves with the same latency as the
+gated leaves, never on the bare trunk.
 
 Repeated RVT wire costs about 0.55 ps/um at the slow corner, against 0.46 in LVT and
 0.40 in SLVT. The trunk buffers, muxes and gates are therefore LVT, or SLVT where
@@ -472,20 +418,20 @@ the budget needs it.
    * - total, against the limit of 350
      - 335
 
-The margin is 15 ps, so a trial tree is built at the first placement. The north
-bank row is flipped so that each bank's clock pin faces the central channel, which
-keeps the regional trees short. The SRAM clock pins are balanced with the flops of
-their region, not put on a separate tree. clk_fab enters mid-west and has a small
-tree under the same limits. clk_cfg has a small tree near the north edge.
+The margin is 15 ps. The trial trees, which the tree builder made without this
+trunk, miss the limit by about 24 ps (section Trial clock tree), so the trunk must
+be built by hand as described here. The SRAM clock pins are balanced with the flops
+of their region, not put on a separate tree. clk_fab enters mid-west and has a
+small tree under the same limits. clk_cfg has a small tree near the north edge.
 
-Gate enables
-------------
+Gate-enable budget
+------------------
 
 A gate samples its enable on the trunk, where the edge arrives about 140 ps before
-the leaves (the gate and the regional tree). An enable decoded across the block in the
-cycle before its use would have to reach the gate that much earlier. Each gated
-unit therefore drives a wake signal two cycles ahead of its work, and the clocks
-unit registers it on an ungated leaf next to the gate.
+the leaves (the gate and the regional tree). An enable decoded across the block in
+the cycle before its use would have to reach the gate that much earlier. Each gated
+unit therefore raises its wake a cycle ahead, and the clocks unit registers it on an
+ungated leaf next to the gate (section Gate enables).
 
 .. list-table::
    :header-rows: 1
@@ -503,124 +449,31 @@ unit registers it on an ungated leaf next to the gate.
    * - enable register to the gate latch, against the edge 140 ps early
      - about 560 slack
 
-A unit's wake is computed from ungated signals or from regions that are running,
-goes high at least two cycles before any cycle in which the region has work, and is
-held for a few cycles after the last activity. Each unit asserts in simulation that
-no work reaches its region while the clock is off. The project's own script reports
-the enable slack from the routed database, and sign-off's gating checks time the
-same paths.
-
-
-Floorplan
-=========
-
-Die size
---------
-
-The first estimate is 50,000 cells at 0.2 um2 each, which allows for about 8,000
-scan flops of 0.36 um2 and about five hold buffers on each of the roughly 3,000 SRAM
-inputs. With 10,000 um2 of cells and 25,351 um2 of macros, a utilization of 53%
-needs 66,700 um2 of core. At 1.5:1 this gives a core of about 316 x 211 um (width by
-height), and the die adds the edge margin that the floorplan section gives. This is
-an estimate. The cell count of the first synthesis, hold buffers counted, replaces
-it, and the outline is frozen with the RTL.
-
-Regions
--------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 76
-
-   * - Region
-     - Contents
-   * - west band
-     - the three ingress FIFOs, pins facing east, with the clk_fab logic between them
-       and the west pins
-   * - south bank row
-     - eight queue banks flush with the south core edge, in four facing pairs, the
-       west bank of each pair MY and the east bank R0
-   * - north bank row
-     - eight queue banks flush with the north core edge, in four facing pairs, the
-       west bank of each pair R180 and the east bank MX, with a widened gap between
-       the first and second pairs for the keep-out
-   * - pair channels
-     - about 12 um between the banks of each pair, holding the banks' address, write
-       and read registers and room for hold buffers
-   * - central channel
-     - about 42 um between the rows, carrying the write bus, the read bus, the
-       scheduler and the clock trunk
-   * - east of the rows
-     - the descriptor table (42 um tall and not rotatable, since its pins are on M4),
-       the encapsulator and the VCG FIFO memory
-   * - east edge
-     - the distributor and both calendar banks, above and below the clock entry,
-       next to the mapper pins
-
-With these orientations each bank's pins face its pair channel, and its clock pin
-is at the end nearest the central channel. Two rows of 84 um banks and the central
-channel fill the 211 um height.
-
-The process and thermal monitor of the chip needs a keep-out of 25 x 25 um, off
-center to the north-west, on the slice's hot spot. It sits in the widened gap of the
-north row between its first and second pairs, at about x 95 to 120 um and y 150 to
-175 um. With banks on both sides, this is the hottest point of the slice that holds
-no macro. The first power map confirms the site, and if it does not, the bank pairs
-are re-placed around the new site. The keep-out holds no cells, rows or M1 to M4
-shapes. Rails and rows are cut around it, and routing crosses it on M5 and above.
-
-Pins
-----
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 56 10 12
-
-   * - Edge
-     - Ports
-     - Pins
-     - Layer
-   * - west
-     - s_axis_* (152), fab_credit_* (15), clk_fab and rst_fab_n at mid-edge
-     - 169
-     - M4
-   * - east
-     - map_req, map_frame_sync, map_data[63:0], map_data_valid, clk_line and
-       rst_line_n at mid-edge
-     - 69
-     - M4
-   * - north
-     - cfg_* (83), clk_cfg, rst_cfg_n
-     - 85
-     - M5
-   * - south
-     - scan_clk, scan_en, test_mode, scan_in[9:0], scan_out[9:0]
-     - 23
-     - M5
-
-Signals route on M1 to M7.
-
-.. Floorplan section: coordinates, scripts and checks. Merged here.
+The enable slack and the gate coverage are to be reported from the routed database,
+and sign-off's gating checks time the same paths. Neither has been run yet, because
+the block has not been routed.
 
 .. include:: sections/floorplan.rst
 
 
-Power grid and IR drop
-======================
+Power and IR drop
+=================
 
-The standard-cell rails run on M1 and M2 along the rows. Vertical straps on M5 and
-horizontal straps on M6 tie them together and cross over the macros, whose M4
-supply pins they reach from above. The straps that the chip connects to are on M8
-and M9, and the block's supply pins are on M9. These pins are the feed points in
-the drop analysis, as the chip grid will feed them.
+The standard-cell rails run on M1 and M2 along the rows, and the straps above them
+are given in section Power grid. The block's supply pins are on M8 and M9, and they
+are the feed points in the drop analysis, as the chip grid will feed them.
 
 Static IR drop must stay within 2% of the supply on each rail (14 mV at 0.7 V), on
 VDD and on VSS alike. The analysis takes the workload's power for the cells and the
-specification's macro figures: 4.0 mW per fakeram_256x128, 2.5 mW per
-fakeregfile_128x64, 2.0 mW per fakeram_256x64 and 1.2 mW for fakeram7_256x32, or
-79.2 mW in all. The bank rows draw 64 mW of this, which is why the strap pitch is
-finest over them. The fakeram views are typical only, so all figures that rest
-on them is an estimate.
+specification's macro figures (79.2 mW in all, section Macros). The bank rows draw
+64 mW of this, which is why the strap pitch is finest over them. The fakeram views
+are typical only, so every figure that rests on them is an estimate.
+
+The keep-out for the chip's process and thermal monitor is placed on the slice's
+hot spot. With banks on both sides, the gap between the first and second north
+pairs is the hottest point of the slice that holds no macro. The first power map
+confirms the site, and if it does not, the bank pairs are placed around the new
+site (section Regions). No power map or drop analysis has been run yet.
 
 
 Sign-off
@@ -639,9 +492,9 @@ limits are locked in the project's limits file.
    * - sign-off command, function
      - the testbench on the RTL and on both netlists, coverage and mutants
    * - sign-off command, logic
-     - the synthesized cell count against the specification's figure of 100,000
-       (twice the estimate), equivalence of the netlists with each other and with
-       the RTL, structure, clock-domain crossings
+     - the synthesized cell count against the specification's figure of 100,000,
+       equivalence of the netlists with each other and with the RTL, structure,
+       clock-domain crossings
    * - sign-off command, timing
      - setup, hold and gating slack at both corners in both modes with extracted
        parasitics, the port budgets, clock propagation, slew, capacitance and
@@ -660,9 +513,14 @@ limits are locked in the project's limits file.
        request latency, and the trunk plan
    * - CI placed-design check
      - utilization, keep-out, pin sides, macro orientation, scan chains and
-       routing layers
+       routing layers (section Checks)
 
-The workload run keeps all clients backlogged with frames of mixed lengths on a
-calendar with VCGs of unequal size, and prints the bytes of client GFP frames
-(idle frames excluded) delivered per clk_line cycle after the pipeline has filled.
-The throughput requirement is 8 bytes a cycle.
+The workload run (test=workload) keeps all clients backlogged with frames of mixed
+lengths on a calendar with VCGs of unequal size, and prints the bytes of client GFP
+frames (idle frames excluded) delivered per clk_line cycle after the pipeline has
+filled. The throughput requirement is 8 bytes a cycle.
+
+So far the flow has run through placement and a trial clock tree (runs rtl-flow-3
+and rtl-cts-trial-3), and the placed netlist has been proved equal to the RTL (run
+rtl-equiv-1). Routing, hold repair at both corners, the power and drop analysis,
+the GDS and a whole sign-off run have not been done.

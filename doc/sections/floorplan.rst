@@ -18,23 +18,25 @@ floorplan is built. Each standard cell is counted at 0.2 um2, which leaves
 room for the growth from the scan swap and for about five hold buffers on each
 SRAM input, and the macros are counted at their own area.
 
+The figures are those of run rtl-flow-3 (NUM_VCG = 12).
+
 =======================================  ======================
 Figure                                   Value
 =======================================  ======================
-Standard cells after synthesis           91,628
-Cell area at 0.2 um2 a cell              18,326 um2
+Standard cells after synthesis           84,945
+Cell area at 0.2 um2 a cell              16,989 um2
 Macro area (23 macros)                   25,351 um2
-Core area at 53% utilization             82,412 um2
-Core, width by height                    351.648 x 234.360 um
-Die, with 1.08 um margin                 353.808 x 236.520 um
-Utilization of real cells, floorplan     48.6%
-Utilization of real cells, placed        50%
+Core area at 53% utilization             79,887 um2
+Core, width by height                    346.032 x 230.850 um
+Die, with 1.08 um margin                 348.192 x 233.010 um
+Utilization of real cells, floorplan     48.8%
+Utilization of real cells, placed        49.9%
 =======================================  ======================
 
 The core height is rounded to whole rows (0.27 um) and the width to whole
 sites (0.054 um). The real cells are smaller than the estimate, so the
-utilization at the floorplan is 48.6%, and it rises as timing and hold repair
-add cells. The cell count is nearly twice the first estimate of 50,000, so
+utilization at the floorplan is 48.8%, and it rises as timing and hold repair
+add cells. The cell count is about 1.7 times the first estimate of 50,000, so
 the core is larger than the 316 x 211 um first planned.
 
 Regions
@@ -44,13 +46,13 @@ Regions
 Region                      Place (um)                        Contents
 ==========================  ================================  =======================================================
 South bank row              x 47.6 to 266.3, y 1.1 to 85.1    banks 0 to 7 in four facing pairs (MY, R0)
-North bank row              x 47.6 to 266.3, y 151.4 to top   banks 8 to 15 in four facing pairs (R180, MX)
+North bank row              x 47.6 to 266.3, y 147.9 to top   banks 8 to 15 in four facing pairs (R180, MX)
 Pair channels               12 um inside each pair            bank address, write and read registers, hold buffers
-Central channel             y 85.1 to 151.4                   write and read buses, scheduler, clock trunk
-Keep-out                    x 95 to 120, y 174.44 to 199.44   process and thermal monitor, no cells, rows or M1 to M4
+Central channel             y 85.1 to 147.9                   write and read buses, scheduler, clock trunk
+Keep-out                    x 95 to 120, y 170.93 to 195.93   process and thermal monitor, no cells, rows or M1 to M4
 West edge                   x 13.1 to 21.4, mid-height        three ingress FIFOs (MY), fabric logic west of them
 Descriptor column           x 271.3 to 279.7                  descriptor table (R0), VCG FIFO memory below it (MY)
-East edge                   x 336.0 to 352.7                  calendar banks, R0 below and MX above the middle
+East edge                   x 330.4 to 347.1                  calendar banks, R0 below and MX above the middle
 ==========================  ================================  =======================================================
 
 Every macro has its pins on M4 along its left edge, with the clock pin at the
@@ -137,13 +139,15 @@ near the south edge. A chain never ends on a synchronizer's first stage (a flop
 fed from a port or from another domain). The chains are numbered by the order
 of the ``scan_in`` pins along the south edge.
 
-=======  ========  =====
+=======  ========  ==============
 Chains   Domain    Flops
-=======  ========  =====
+=======  ========  ==============
 1        clk_fab   1,111
 1        clk_cfg   92
-8        clk_line  2,181 or 2,182
-=======  ========  =====
+8        clk_line  2,022 or 2,023
+=======  ========  ==============
+
+The chain lengths are those of run rtl-flow-3.
 
 Each chain output passes an AND gate with ``scan_en``, so that ``scan_out``
 stays low outside shift, as the RTL's tie does. ``scan_en`` gets a buffer tree
@@ -155,44 +159,46 @@ Trial clock tree
 
 A trial tree is built on the first placement to check the insertion budget.
 It uses SLVT buffers, keeps the regional gates and root muxes as
-instantiated, and prices clock wires on M5. The figures are at the slow
-corner with 5% derates.
+instantiated, and prices clock wires on M5. The figures are from run
+rtl-cts-trial-3, on the placement of run rtl-flow-3, at the slow corner with
+5% derates.
 
 ===========  ==================  =========  =========
 Clock        Insertion (ps)      Skew (ps)  Limit
 ===========  ==================  =========  =========
-clk_line     402.1 to 417.1      15.0       350, 80
-clk_fab      172.7 to 177.1      4.4        350, 80
-clk_cfg      203.4 to 204.5      1.1
+clk_line     357.3 to 373.7      16.4       350, 80
+clk_fab      171.7 to 176.9      5.2        350, 80
+clk_cfg      224.0 to 224.5      0.5
 ===========  ==================  =========  =========
 
-The regional gates' clock pins arrive at 130 ps (queue), 190 ps (ingress),
-202 ps (encapsulator) and 205 ps (distributor). Under the queue's gate the
-tree is six buffers deep, because the queue's registers spread over the whole
-width of the bank rows. clk_line is about 65 ps over its insertion limit, and
-the same tree on earlier versions of the RTL came to 373 and 383 ps, so the
-tree builder alone will not meet the limit. The trunk along the central
-channel has to be built by hand on M6 and M7, with the gates placed on it and
-each region's tree kept shallow.
+The regional gates' clock pins arrive at 128.5 ps (queue), 154.8 ps
+(ingress), 182.8 ps (distributor) and 194.8 ps (encapsulator). clk_line is
+about 24 ps over its insertion limit. The same tree on earlier versions of
+the RTL reached 373 to 417 ps at the far pins (run record "Trial clock tree on
+the RTL"), so the tree builder's result moves by some 40 ps with small changes
+of the netlist and will not meet the limit alone. The trunk along the central channel has to be
+built by hand on M6 and M7, with the gates placed on it and each region's tree
+kept shallow. After the trial tree and before any repair, clk_line's worst
+setup slack is -4.6 ps and hold is -18.2 ps.
 
 Placed timing
 -------------
 
-After placement, at the slow corner with 5% derates and the constraints'
-uncertainty, with ideal clocks and no timing repair:
+After placement in run rtl-flow-3, at the slow corner with 5% derates and
+the constraints' uncertainty, with ideal clocks and no timing repair:
 
 =========  ==================  =====================================================================
 Clock      Worst setup slack   Worst path
 =========  ==================  =====================================================================
-clk_line   -143.4 ps           ``u_queue.low_stage3`` to ``u_encap.e5_compact``
-clk_fab    +66.9 ps            ``u_ingress_fab.last_grant`` to ``u_ingress_fab.fab_credit_desc``
-clk_cfg    +1711.3 ps          ``u_regs.u_port.cfg_rdata`` to the ``cfg_rdata`` pins
+clk_line   +17.7 ps            ``u_sched.vcg_pointer`` to ``u_sched.search_stale``
+clk_fab    +109.4 ps           ``u_ingress_fab.last_grant`` to ``u_ingress_fab.pending_words``
+clk_cfg    +1792.2 ps          ``u_regs.u_port.cfg_rdata`` to the ``cfg_rdata`` pins
 =========  ==================  =====================================================================
 
-Hold is met before the tree (+18.6 ps). 1,350 clk_line endpoints fail. Apart
-from the queue's read data into the encapsulator, most of them run from the
-distributor's refill state (``read_vcg``, ``flush_vcg``) into the
-encapsulator's context in one cycle, through about 30 gates.
+No endpoint fails, and hold is met before the tree (+17.8 ps). The earlier
+placements missed clk_line by 143 ps (run rtl-flow-2), mostly on paths from
+the distributor's refill state into the encapsulator's context, until the RTL
+registered them (run record "Long paths fixed in the RTL").
 
 Checks
 ------
