@@ -56,7 +56,7 @@ model-selftest:
 
 # Continuous integration: function, model self-test, flow through placement and its checks
 .PHONY: ci
-ci: function model-selftest place check-floorplan equiv early
+ci: function model-selftest xcheck docs place check-floorplan equiv early
 	@echo "ci: every step passed"
 
 # Layout picture for the README
@@ -70,3 +70,32 @@ picture: $(RESULTS_DIR)/3_place.odb flow/picture.tcl
 .PHONY: xcheck
 xcheck:
 	tools/xcheck.sh
+
+# Clock trees, routing and the final layout
+.PHONY: cts route final clock-report
+cts: $(RESULTS_DIR)/4_cts.odb
+route: $(RESULTS_DIR)/5_route.odb
+final: $(RESULTS_DIR)/6_final.gds
+
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb flow/cts.tcl flow/corners.tcl $(LAYOUT_SCRIPTS)
+	$(call layout_pinned,flow/cts.tcl) 2>&1 | tee $(RESULTS_DIR)/4_cts.log
+
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/4_cts.odb flow/route.tcl flow/corners.tcl $(LAYOUT_SCRIPTS)
+	$(call layout_pinned,flow/route.tcl) 2>&1 | tee $(RESULTS_DIR)/5_route.log
+
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/5_route.odb flow/final.tcl scripts/merge_gds.py $(LAYOUT_SCRIPTS)
+	$(call layout_pinned,flow/final.tcl) 2>&1 | tee $(RESULTS_DIR)/6_final.log
+	klayout -zz -rd def=$(RESULTS_DIR)/6_final.def -rd gds=$@ -rd platform=$(PLATFORM_DIR) -r scripts/merge_gds.py 2>&1 | tee $(RESULTS_DIR)/6_final_gds.log
+
+clock-report: $(RESULTS_DIR)/4_cts.odb scripts/clock_report.tcl flow/corners.tcl
+	CLOCK_DB=$(or $(CLOCK_DB),$(RESULTS_DIR)/4_cts.odb) $(call layout_pinned,scripts/clock_report.tcl) 2>&1 \
+	    | tee $(RESULTS_DIR)/clock_report.log
+
+# Documents build without warnings
+.PHONY: docs
+docs:
+	cd doc && for document in plan interface design_review; do \
+	    python3 -m docutils --report=2 --halt=2 $$document.rst /dev/null || exit 1; \
+	done
+	python3 -m docutils --report=2 --halt=2 README.rst /dev/null
+	@echo "docs: every document builds"
