@@ -76,7 +76,8 @@
       "+test=calendar +seed=1",
       "+test=resets_fab_cfg +seed=1",
       "+test=resets_line +seed=1",
-      "+test=mixed +seed=2"
+      "+test=mixed +seed=2",
+      "+test=flush +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

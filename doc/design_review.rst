@@ -39,8 +39,9 @@ entry says so and names what will.
        * test=resets_fab_cfg,seed=1: rst_fab_n alone for 16 cycles at eight points
        * the RTL's assertions that no work reaches a closed region, in every
          testbench run
-       * four-state simulation after each reset: not covered yet, the project's
-         four-state reset script will cover it
+       * run rtl-xcheck-1 (``make xcheck``): four-state simulation from unknown
+         state, all resets together and each alone at its minimum length, no
+         control output unknown; it fails on a 1-cycle rst_line_n
    * - DR-2
      - rst_fab_n alone clears an ingress FIFO's write pointer from 37 to 0 in one
        edge while the read side is at 35. Several Gray bits change at once, and the

@@ -12,6 +12,7 @@ import sys
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 CORE_MASK = [0xB6, 0xAB, 0x31, 0xE0]
+NUM_VCG = 12
 
 
 def bits_of(data):
@@ -141,14 +142,15 @@ def frame_cases():
 
 
 def calendar_case():
-    # word 0 and word 1 carry three VCGs; every other word is unassigned
+    # word 0 and word 1 carry three VCGs, and VCG 12 and 31 are past the design's count
     entries = {
-        0: [0x80 | 0, 0x80 | 0, 0x80 | 1, 0x00, 0x80 | 1, 0x80 | 0, 0x80 | 2, 0x80 | 2],
+        0: [0x80 | 0, 0x80 | 0, 0x80 | 1, 0x00, 0x80 | 1, 0x80 | 0, 0x80 | 2, 0x80 | 12],
         1: [0x80 | 2, 0x80 | 1, 0x80 | 0, 0x80 | 0, 0x80 | 0, 0x80 | 31, 0x80 | 1, 0x05],
     }
     frames = {0: [(4, pattern(20, 21)), (6, pattern(3, 22))],
               1: [(9, pattern(5, 23))],
-              2: []}
+              2: [],
+              12: [(7, pattern(9, 24))]}
     streams = {}
     for vcg, queue in frames.items():
         scrambler = Scrambler()
@@ -168,7 +170,7 @@ def calendar_case():
         out = []
         for entry in row:
             vcg = entry & 0x1F
-            if entry & 0x80 and vcg < 16:
+            if entry & 0x80 and vcg < NUM_VCG:
                 data = streams[vcg]
                 position = positions[vcg]
                 # past the queued frames the VCG sends idle frames

@@ -2,6 +2,9 @@
 module gfp_ref_selftest;
   import gfp_ref_pkg::*;
 
+  // the design's VCG count
+  localparam int NUM_VCG = 12;
+
   string cases_dir = "tests/cases";
   int checked = 0;
   int failed = 0;
@@ -132,7 +135,7 @@ module gfp_ref_selftest;
       end
     end
     $fclose(handle);
-    model = new(16, supply);
+    model = new(NUM_VCG, supply);
     for (int b = 0; b < 196; b++) begin
       logic [63:0] data = model.beat(calendar, b % CAL_WORDS);
       if (want.exists(b)) begin
@@ -147,7 +150,7 @@ module gfp_ref_selftest;
   task automatic check_wrr();
     string line, keyword, text;
     int handle, client, vcg, weight, count;
-    WrrSupply supply = new(16);
+    WrrSupply supply = new(NUM_VCG);
     Prng prng = new(2);
     byte_q got;
     handle = open_case("wrr.txt");

@@ -4,7 +4,8 @@
 module rosendale_gfp_tb;
   import gfp_ref_pkg::*;
 
-  localparam int NUM_VCG = 16;
+  // the design's VCG count, its default and never overridden here
+  localparam int NUM_VCG = 12;
   localparam int FRAME_BEATS = 768;
   localparam int HISTORY = 64;
   localparam int MAX_LATENCY = 8;
@@ -27,6 +28,7 @@ module rosendale_gfp_tb;
   localparam logic [15:0] REG_CLIENT = 16'h0100;
   localparam logic [15:0] REG_CAL0 = 16'h1000;
   localparam logic [15:0] REG_CAL1 = 16'h2000;
+  localparam logic [15:0] COUNTERS[4] = '{REG_ALIGN_ERRORS, REG_DISCARDED, REG_ABORTED, REG_NULL_BEATS};
 
   // frame sync states of the distributor
   localparam int SYNC_HUNT = 0;
@@ -189,6 +191,11 @@ module rosendale_gfp_tb;
 
   longint answered_beats = 0;
 
+  // test-mode probe of the clock roots
+  bit roots_on_scan = 1'b0;
+  bit scan_probe_req = 1'b0;
+  int scan_probe_answers = 0;
+
   initial begin
     foreach (hist_req[i]) begin
       hist_req[i] = 1'b0;
@@ -303,83 +310,90 @@ module rosendale_gfp_tb;
     bit next_req;
     bit next_sync;
     line_cycle++;
-    slot = line_cycle % HISTORY;
-    req_now = map_req;
-    sync_now = map_frame_sync;
-    valid_now = map_data_valid;
-    data_now = map_data;
-
-    // follow the line reset; it acts on the third edge that samples the pin
-    if (!rst_line_n) begin
-      if (!line_in_reset) begin
-        line_in_reset = 1'b1;
-        line_assert_cycle = line_cycle;
-        for (int back = 1; back <= MAX_LATENCY + 1; back++) hist_lenient[(line_cycle - back) % HISTORY] = 1'b1;
-        model_line_reset();
-      end
-    end else if (line_in_reset) begin
-      line_in_reset = 1'b0;
-      line_release_cycle = line_cycle;
-      startup_cycle = line_cycle;
-    end
-
-    // record this cycle's request
-    hist_req[slot] = req_now;
-    hist_ignored[slot] = (line_in_reset && int'(line_cycle) >= line_assert_cycle + 2) ||
-                         (!line_in_reset && int'(line_cycle) <= line_release_cycle + 1);
-    hist_lenient[slot] = (line_in_reset && int'(line_cycle) < line_assert_cycle + 2) || power_up;
-    if (req_now && !hist_lenient[slot] && !hist_ignored[slot]) hist_info[slot] = model_beat_step(sync_now);
-
-    // check the answer to the request made latency cycles ago
-    if (latency < 0) begin
-      if (valid_now) begin
-        if (probe_cycle > 0 && int'(line_cycle) > probe_cycle && int'(line_cycle) - probe_cycle <= MAX_LATENCY) begin
-          latency = line_cycle - probe_cycle;
-          power_up = 1'b0;
-          $display("[%0.3f ns] map_data_valid follows map_req by %0d cycles", $realtime, latency);
-          if (data_now != '0) fail("the first answered beat after reset is not fill");
-        end else if (probe_cycle > 0) begin
-          fail("map_data_valid without a request in reach");
-        end
-      end else if (probe_cycle > 0 && int'(line_cycle) == probe_cycle + MAX_LATENCY + 1) begin
-        fail($sformatf("no map_data_valid within %0d cycles of the probe request", MAX_LATENCY));
-      end
+    if (roots_on_scan) begin
+      // only the test-mode probe drives the mapper
+      map_req <= scan_probe_req;
+      map_frame_sync <= 1'b0;
+      if (map_data_valid) scan_probe_answers++;
     end else begin
-      answer = (line_cycle - latency) % HISTORY;
-      if (valid_now && (!hist_req[answer] || hist_ignored[answer])) begin
-        fail($sformatf("map_data_valid %0d cycles after a cycle without a request that the block takes", latency));
-      end else if (!valid_now && hist_req[answer] && !hist_lenient[answer] && !hist_ignored[answer]) begin
-        fail($sformatf("no map_data_valid %0d cycles after map_req", latency));
-      end else if (valid_now) begin
-        answered_beats++;
-        if (!hist_lenient[answer]) far_end.beat($realtime, data_now, hist_info[answer]);
-      end
-    end
-    if (line_in_reset && int'(line_cycle) >= line_assert_cycle + (power_up ? 10 : 4) && valid_now)
-      fail("map_data_valid while rst_line_n is in effect");
+      slot = line_cycle % HISTORY;
+      req_now = map_req;
+      sync_now = map_frame_sync;
+      valid_now = map_data_valid;
+      data_now = map_data;
 
-    // drive the next request
-    next_req = 1'b0;
-    next_sync = 1'b0;
-    if (mapper_started) begin
-      if (int'(line_cycle) - startup_cycle < 20 && !line_in_reset) begin
-        // edge 2 is ignored, edge 3 is answered with fill, edge 13 probes the latency
-        next_req = int'(line_cycle) <= startup_cycle + 1 || int'(line_cycle) == startup_cycle + 11;
-        if (int'(line_cycle) == startup_cycle + 11 && latency < 0) probe_cycle = line_cycle + 1;
-      end else begin
-        next_req = map_gaps ? !map_prng.chance(map_gap_percent) : 1'b1;
+      // follow the line reset; it acts on the third edge that samples the pin
+      if (!rst_line_n) begin
+        if (!line_in_reset) begin
+          line_in_reset = 1'b1;
+          line_assert_cycle = line_cycle;
+          for (int back = 1; back <= MAX_LATENCY + 1; back++) hist_lenient[(line_cycle - back) % HISTORY] = 1'b1;
+          model_line_reset();
+        end
+      end else if (line_in_reset) begin
+        line_in_reset = 1'b0;
+        line_release_cycle = line_cycle;
+        startup_cycle = line_cycle;
       end
-      if (next_req) begin
-        mapper_count++;
-        if (mapper_count >= sync_spacing + late_sync_beats) begin
-          next_sync = 1'b1;
-          mapper_count = 0;
-          late_sync_beats = 0;
+
+      // record this cycle's request
+      hist_req[slot] = req_now;
+      hist_ignored[slot] = (line_in_reset && int'(line_cycle) >= line_assert_cycle + 2) ||
+                           (!line_in_reset && int'(line_cycle) <= line_release_cycle + 1);
+      hist_lenient[slot] = (line_in_reset && int'(line_cycle) < line_assert_cycle + 2) || power_up;
+      if (req_now && !hist_lenient[slot] && !hist_ignored[slot]) hist_info[slot] = model_beat_step(sync_now);
+
+      // check the answer to the request made latency cycles ago
+      if (latency < 0) begin
+        if (valid_now) begin
+          if (probe_cycle > 0 && int'(line_cycle) > probe_cycle && int'(line_cycle) - probe_cycle <= MAX_LATENCY) begin
+            latency = line_cycle - probe_cycle;
+            power_up = 1'b0;
+            $display("[%0.3f ns] map_data_valid follows map_req by %0d cycles", $realtime, latency);
+            if (data_now != '0) fail("the first answered beat after reset is not fill");
+          end else if (probe_cycle > 0) begin
+            fail("map_data_valid without a request in reach");
+          end
+        end else if (probe_cycle > 0 && int'(line_cycle) == probe_cycle + MAX_LATENCY + 1) begin
+          fail($sformatf("no map_data_valid within %0d cycles of the probe request", MAX_LATENCY));
+        end
+      end else begin
+        answer = (line_cycle - latency) % HISTORY;
+        if (valid_now && (!hist_req[answer] || hist_ignored[answer])) begin
+          fail($sformatf("map_data_valid %0d cycles after a cycle without a request that the block takes", latency));
+        end else if (!valid_now && hist_req[answer] && !hist_lenient[answer] && !hist_ignored[answer]) begin
+          fail($sformatf("no map_data_valid %0d cycles after map_req", latency));
+        end else if (valid_now) begin
+          answered_beats++;
+          if (!hist_lenient[answer]) far_end.beat($realtime, data_now, hist_info[answer]);
         end
       end
+      if (line_in_reset && int'(line_cycle) >= line_assert_cycle + (power_up ? 10 : 4) && valid_now)
+        fail("map_data_valid while rst_line_n is in effect");
+
+      // drive the next request
+      next_req = 1'b0;
+      next_sync = 1'b0;
+      if (mapper_started) begin
+        if (int'(line_cycle) - startup_cycle < 20 && !line_in_reset) begin
+          // edge 2 is ignored, edge 3 is answered with fill, edge 13 probes the latency
+          next_req = int'(line_cycle) <= startup_cycle + 1 || int'(line_cycle) == startup_cycle + 11;
+          if (int'(line_cycle) == startup_cycle + 11 && latency < 0) probe_cycle = line_cycle + 1;
+        end else begin
+          next_req = map_gaps ? !map_prng.chance(map_gap_percent) : 1'b1;
+        end
+        if (next_req) begin
+          mapper_count++;
+          if (mapper_count >= sync_spacing + late_sync_beats) begin
+            next_sync = 1'b1;
+            mapper_count = 0;
+            late_sync_beats = 0;
+          end
+        end
+      end
+      map_req <= next_req;
+      map_frame_sync <= next_sync;
     end
-    map_req <= next_req;
-    map_frame_sync <= next_sync;
   end
 
   // packet buffer
@@ -397,8 +411,17 @@ module rosendale_gfp_tb;
   int special_percent = 0;
   int pb_stick_percent = 30;
   int pb_idle_percent = 0;
-  int pb_cap_words = RING_WORDS;
   int pb_greedy_percent = 50;
+
+  // credit events wait this many clk_fab cycles before the packet buffer uses them
+  typedef struct {
+    int due;
+    int client;
+    int words;
+    bit desc;
+  } credit_event_t;
+  credit_event_t credit_line[$];
+  int pb_credit_delay = 0;
 
   bit presented = 1'b0;
   int presented_client = 0;
@@ -462,6 +485,7 @@ module rosendale_gfp_tb;
     int lost_words;
     int maybe_frames;
     presented = 1'b0;
+    take_due_credits(1'b1);
     for (int c = 0; c < NUM_CLIENTS; c++) begin
       lost_words = 0;
       maybe_frames = 0;
@@ -502,6 +526,14 @@ module rosendale_gfp_tb;
     if (credit_desc[client] + owed_desc[client] > DESCRIPTORS)
       fail($sformatf("client %0d holds %0d descriptor credits with %0d frames still queued: more than 8",
                      client, credit_desc[client], owed_desc[client]));
+  endfunction
+
+  // use the credit events whose delay is over
+  function automatic void take_due_credits(bit all);
+    while (credit_line.size() > 0 && (all || credit_line[0].due <= int'(fab_cycle))) begin
+      take_credit(credit_line[0].client, credit_line[0].words, credit_line[0].desc);
+      void'(credit_line.pop_front());
+    end
   endfunction
 
   function automatic void accept_beat();
@@ -545,7 +577,6 @@ module rosendale_gfp_tb;
       if (sendq[i].size() == 0) continue;
       frame = sendq[i][0];
       last = beat_pos[i] == frame.words - 1;
-      if (beat_pos[i] == 0 && owed_words[i] > 0 && owed_words[i] + frame.words > pb_cap_words) continue;
       if (credit_words[i] >= 1 && (!last || credit_desc[i] >= 1)) ready.push_back(i);
     end
     if (ready.size() == 0) return;
@@ -569,7 +600,9 @@ module rosendale_gfp_tb;
 
   always @(posedge clk_fab) begin
     fab_cycle++;
-    if (!rst_fab_n) begin
+    if (roots_on_scan) begin
+      s_axis_tvalid <= 1'b0;
+    end else if (!rst_fab_n) begin
       if (!pb_in_reset) begin
         pb_in_reset = 1'b1;
         fab_assert_cycle = fab_cycle;
@@ -593,7 +626,9 @@ module rosendale_gfp_tb;
       end
 
       if (presented && s_axis_tvalid && s_axis_tready) accept_beat();
-      if (fab_credit_valid) take_credit(fab_credit_client, fab_credit_words, fab_credit_desc);
+      if (fab_credit_valid)
+        credit_line.push_back('{int'(fab_cycle) + pb_credit_delay, fab_credit_client, fab_credit_words, fab_credit_desc});
+      take_due_credits(1'b0);
       top_up_frames();
       if (!presented) begin
         s_axis_tvalid <= 1'b0;
@@ -1042,12 +1077,26 @@ module rosendale_gfp_tb;
   endtask
 
   // status counters against what was sent since the last line reset
+  // read a register a few times; a settled value must read the same each time
+  task automatic reg_read_steady(input logic [15:0] address, input int reads, output logic [31:0] value);
+    logic [31:0] again;
+    reg_read(address, value);
+    for (int i = 1; i < reads; i++) begin
+      wait_line(test_prng.range(0, 7));
+      reg_read(address, again);
+      if (again != value) fail($sformatf("register %04x reads %08x, then %08x, with nothing to change it", address,
+                                         value, again));
+    end
+  endtask
+
   task automatic check_counters();
     int holes = holed_frames_sent;
     int nulls = null_beats_sent;
+    logic [31:0] value;
     reg_expect(REG_ALIGN_ERRORS, 32'hFFFF, 32'(expected_align_errors), "ALIGN_ERRORS");
     reg_expect(REG_NULL_BEATS, 32'hFFFF, 32'(nulls), "NULL_BEATS");
     reg_expect(REG_DISCARDED, 32'hFFFF, 32'(holes), "DISCARDED (holed frames; a null-only frame does not count)");
+    foreach (COUNTERS[i]) reg_read_steady(COUNTERS[i], 4, value);
   endtask
 
   task automatic report_checker();
@@ -1095,9 +1144,9 @@ module rosendale_gfp_tb;
 
   // scenarios
 
-  // sixteen VCGs of unequal size, every timeslot assigned
+  // every VCG (twelve) of unequal size, every timeslot assigned
   function automatic int unequal_calendar(string label, bit shuffle);
-    int sizes[$] = '{296, 192, 144, 120, 96, 96, 72, 72, 72, 60, 60, 48, 48, 48, 48, 64};
+    int sizes[$] = '{296, 216, 184, 160, 136, 112, 96, 88, 72, 64, 60, 52};
     for (int i = sizes.size() - 1; i > 0; i--) begin
       int j = test_prng.range(0, i);
       int keep = sizes[i];
@@ -1197,6 +1246,19 @@ module rosendale_gfp_tb;
     traffic(0, 1'b0, 65, 65);
     traffic(1, 1'b0, 65, 65);
     measure(4000, 8000, "");
+
+    // one client alone on the whole line, the worst case of the credit loop
+    // A credit is used 16 edges after the one that samples it, so the beat that it
+    // allows is taken 18 clk_fab cycles after fab_credit_valid rises.
+    $display("[%0.3f ns] 1536-byte frames of client 3 alone, credits used after 18 clk_fab cycles", $realtime);
+    pb_credit_delay = 16;
+    traffic(2, 1'b0, 64, 64);
+    measure(3000, 8000, "");
+    pb_credit_delay = 0;
+    $display("[%0.3f ns] 64-byte frames of client 0 alone", $realtime);
+    traffic(3, 1'b0, 1536, 1536);
+    traffic(0, 1'b1, 64, 64);
+    measure(3000, 8000, "");
     drain(40000.0);
     check_counters();
   endtask
@@ -1225,9 +1287,9 @@ module rosendale_gfp_tb;
     queue_frame(26, 1, KIND_NORMAL);
     queue_frame(21, 17, KIND_HOLE_LAST);
 
-    // a client on a VCG number past NUM_VCG is never picked
-    set_client(28, NUM_VCG + 4, 1'b1, client_weight[28]);
-    $display("[%0.3f ns] client 28 parked on VCG %0d", $realtime, NUM_VCG + 4);
+    // a client on the first VCG number past the design's is never picked
+    set_client(28, NUM_VCG, 1'b1, client_weight[28]);
+    $display("[%0.3f ns] client 28 parked on VCG %0d", $realtime, NUM_VCG);
 
     // move, reweight and disable clients under traffic
     for (int step = 0; step < 14; step++) begin
@@ -1262,7 +1324,7 @@ module rosendale_gfp_tb;
     special_percent = 0;
     if (disabled_client >= 0) set_client(disabled_client, client_vcg[disabled_client], 1'b1, client_weight[disabled_client]);
     if (far_end.delivered_of[28] != parked_delivered) fail("client 28 was picked on a VCG past NUM_VCG");
-    set_client(28, 12, 1'b1, client_weight[28]);
+    set_client(28, 28 % NUM_VCG, 1'b1, client_weight[28]);
     drain(80000.0);
     check_counters();
   endtask
@@ -1273,6 +1335,7 @@ module rosendale_gfp_tb;
     int cal_c;
     int cal_d;
     int cal_e;
+    int moved[$];
     int sizes[$];
     int standby;
     logic [31:0] value;
@@ -1309,10 +1372,10 @@ module rosendale_gfp_tb;
     reg_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h1, "CONTROL");
 
     // calendar B with unassigned and out-of-range entries
-    sizes = '{96, 120, 96, 96, 96, 96, 96, 96, 96, 96, 96, 96, 96, 96, 96, 48};
+    sizes = '{128, 152, 128, 128, 128, 128, 128, 128, 128, 128, 128, 80};
     cal_b = new_calendar("B", sizes, 1'b1);
     calendar = far_end.calendars[cal_b];
-    for (int s = 0; s < TIMESLOTS; s += 97) calendar.assign_slot(s, 20 + s % 12);
+    for (int s = 0; s < TIMESLOTS; s += 97) calendar.assign_slot(s, NUM_VCG + s % (32 - NUM_VCG));
     for (int s = 5; s < TIMESLOTS; s += 131) calendar.clear_slot(s);
     for (int s = 3; s < TIMESLOTS; s += 7) calendar.words[s / LANES][8 * (s % LANES) + 5 +: 2] = 2'(s);
     standby = 1 - model_active_bank;
@@ -1353,10 +1416,10 @@ module rosendale_gfp_tb;
     reg_expect(REG_STATUS, 32'h10, 32'h0, "STATUS after a late sync without a swap");
 
     // a swap taken at a start that the late sync contradicts; VCG 3 is small in C
-    sizes = '{296, 192, 144, 48, 96, 96, 72, 72, 72, 60, 60, 48, 48, 120, 48, 64};
+    sizes = '{296, 216, 184, 52, 136, 112, 96, 88, 72, 64, 60, 160};
     cal_c = new_calendar("C", sizes, 1'b1);
     traffic(3, 1'b1, 1400, 1500);
-    traffic(19, 1'b1, 1400, 1500);
+    traffic(3 + NUM_VCG, 1'b1, 1400, 1500);
     standby = 1 - model_active_bank;
     write_calendar(standby, cal_c);
     begin
@@ -1381,23 +1444,28 @@ module rosendale_gfp_tb;
     wait_lock();
 
     // a swap takes every timeslot from VCG 3 while it holds a frame in progress and a picked one
-    sizes = '{96, 120, 96, 0, 192, 96, 96, 96, 96, 96, 96, 96, 96, 96, 96, 96};
+    sizes = '{128, 152, 128, 0, 232, 128, 128, 128, 128, 128, 128, 128};
     cal_d = new_calendar("D", sizes, 1'b1);
     standby = 1 - model_active_bank;
     write_calendar(standby, cal_d);
     begin
       int target = swaps_taken + 1;
       wait_frame_window();
-      set_client(3, 5, 1'b1, client_weight[3]);
-      set_client(19, 4, 1'b1, client_weight[19]);
+      // clients of VCG 3 move to VCGs 4 to 6; what they have queued there may be aborted
+      for (int c = 0; c < NUM_CLIENTS; c++) begin
+        if (client_vcg[c] != 3) continue;
+        set_client(c, 4 + moved.size() % 3, 1'b1, client_weight[c]);
+        moved.push_back(c);
+      end
       reg_write(REG_CAL_SWAP, 32'(standby));
       check_window("the swap write");
       pending_swap = 1'b1;
       pending_swap_bank = standby;
-      traffic(3, 1'b1, 64, 400);
-      traffic(19, 1'b1, 64, 400);
-      foreach (far_end.owed[3][i]) if (far_end.owed[3][i].done) far_end.owed[3][i].fate = FATE_ABORTABLE;
-      foreach (far_end.owed[19][i]) if (far_end.owed[19][i].done) far_end.owed[19][i].fate = FATE_ABORTABLE;
+      foreach (moved[i]) begin
+        int c = moved[i];
+        traffic(c, 1'b1, 64, 400);
+        foreach (far_end.owed[c][i]) if (far_end.owed[c][i].done) far_end.owed[c][i].fate = FATE_ABORTABLE;
+      end
       wait_applied(swaps_taken, target, "the swap that empties VCG 3");
       wait_disarmed(standby);
       $display("[%0.3f ns] VCG 3 lost its timeslots", $realtime);
@@ -1414,8 +1482,8 @@ module rosendale_gfp_tb;
     wait_ns(4000.0);
     drain(80000.0);
     if (far_end.receiver[3].idle_frames == 0) fail("VCG 3 sent no idle frame");
-    reg_read(REG_ABORTED, value);
-    $display("ABORTED reads %0d, %0d frames of clients 3 and 19 missing", value[15:0], far_end.missing_abortable);
+    reg_read_steady(REG_ABORTED, 6, value);
+    $display("ABORTED reads %0d, %0d frames of VCG 3's clients missing", value[15:0], far_end.missing_abortable);
     if (value[15:0] < 1) fail("ABORTED did not count the frame cut by the swap");
 
     // a frame whose tail had left the encapsulator is lost without an abort
@@ -1487,6 +1555,38 @@ module rosendale_gfp_tb;
     wait_ns(4000.0);
     drain(60000.0);
     check_counters();
+    check_scan_roots();
+  endtask
+
+  // test_mode hands every clock root to scan_clk
+  task automatic check_scan_roots();
+    // quiet the mapper and the packet buffer first
+    mapper_started = 1'b0;
+    stop_traffic();
+    wait_line(2 * MAX_LATENCY + 4);
+    if (!s_axis_tready) fail("s_axis_tready low before the test-mode check");
+    roots_on_scan = 1'b1;
+    @(negedge clk_fab);
+    test_mode = 1'b1;
+    wait_fab(4);
+
+    // functional clocks run and scan_clk stands still
+    $display("[%0.3f ns] test_mode high with scan_clk stopped", $realtime);
+    rst_fab_n = 1'b0;
+    scan_probe_req = 1'b1;
+    wait_fab(FAB_RESET_CYCLES);
+    if (!s_axis_tready) fail("rst_fab_n reached the fab side through clk_fab while test_mode is high");
+    if (scan_probe_answers != 0) fail("map_req was answered through clk_line while test_mode is high");
+
+    // scan_clk edges carry the reset and the requests
+    $display("[%0.3f ns] scan_clk running", $realtime);
+    repeat (12) begin
+      #5.0 scan_clk = 1'b1;
+      #5.0 scan_clk = 1'b0;
+    end
+    wait_line(2);
+    if (s_axis_tready) fail("rst_fab_n did not reach the fab side through scan_clk");
+    if (scan_probe_answers == 0) fail("map_req was not answered through scan_clk");
   endtask
 
   task automatic test_resets_line();
@@ -1540,6 +1640,96 @@ module rosendale_gfp_tb;
     check_counters();
   endtask
 
+  // each VCG in one lane only, VCG v in lane (v + shift) mod 8; two VCGs on a lane take alternate words
+  function automatic int lane_calendar(int shift);
+    Calendar calendar = new($sformatf("one lane a VCG, shift %0d", shift));
+    for (int w = 0; w < CAL_WORDS; w++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        int vcg = (lane - shift + LANES) % LANES;
+        if (w % 2 == 1 && vcg + LANES < NUM_VCG) vcg += LANES;
+        calendar.assign_slot(w * LANES + lane, vcg);
+      end
+    end
+    return far_end.add_calendar(calendar);
+  endfunction
+
+  // move the clients of the VCGs that lose their timeslots, then swap
+  task automatic swap_flushing(int cal_id, bit keep[NUM_VCG], ref int flushed[$]);
+    int moved[$];
+    int standby = 1 - model_active_bank;
+    int target = swaps_taken + 1;
+    int survivors[$];
+    for (int v = 0; v < NUM_VCG; v++) if (keep[v]) survivors.push_back(v);
+    write_calendar(standby, cal_id);
+    wait_frame_window();
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      if (keep[client_vcg[c]]) continue;
+      set_client(c, survivors[c % survivors.size()], 1'b1, client_weight[c]);
+      moved.push_back(c);
+    end
+    reg_write(REG_CAL_SWAP, 32'(standby));
+    check_window("the swap write");
+    pending_swap = 1'b1;
+    pending_swap_bank = standby;
+    foreach (moved[i]) begin
+      int c = moved[i];
+      foreach (far_end.owed[c][j]) if (far_end.owed[c][j].done) far_end.owed[c][j].fate = FATE_ABORTABLE;
+    end
+    wait_applied(swaps_taken, target, "the flushing swap");
+    wait_disarmed(standby);
+    for (int v = 0; v < NUM_VCG; v++) if (!keep[v]) flushed.push_back(v);
+  endtask
+
+  task automatic test_flush();
+    int cal = unequal_calendar("unequal", 1'b1);
+    int flushed[$];
+    bit keep[NUM_VCG];
+    logic [31:0] value;
+    spread_clients(64, 1000);
+    bring_up(cal);
+    wait_ns(2000.0);
+
+    // every VCG keeps its timeslots in every lane, one lane at a time
+    for (int shift = 0; shift < LANES; shift++) begin
+      int standby = 1 - model_active_bank;
+      write_calendar(standby, lane_calendar(shift));
+      swap_to(standby);
+      wait_ns(1000.0);
+    end
+    reg_expect(REG_ABORTED, 32'hFFFF, 32'h0, "ABORTED while every VCG keeps timeslots");
+
+    // the low VCGs, then the high ones, lose every timeslot under traffic
+    $display("[%0.3f ns] VCGs 0 to %0d lose their timeslots", $realtime, NUM_VCG / 2 - 1);
+    for (int v = 0; v < NUM_VCG; v++) keep[v] = v >= NUM_VCG / 2;
+    swap_flushing(new_calendar("high half", '{0, 0, 0, 0, 0, 0, 256, 256, 256, 256, 256, 256}, 1'b1), keep,
+                  flushed);
+    wait_ns(3000.0);
+    $display("[%0.3f ns] VCGs %0d to %0d lose their timeslots", $realtime, NUM_VCG / 2, NUM_VCG - 1);
+    for (int v = 0; v < NUM_VCG; v++) keep[v] = v < NUM_VCG / 2;
+    swap_flushing(new_calendar("low half", '{256, 256, 256, 256, 256, 256, 0, 0, 0, 0, 0, 0}, 1'b1), keep,
+                  flushed);
+    wait_ns(3000.0);
+
+    // every VCG back, clients home again
+    $display("[%0.3f ns] every VCG has timeslots again", $realtime);
+    write_calendar(1 - model_active_bank, cal);
+    swap_to(1 - model_active_bank);
+    for (int c = 0; c < NUM_CLIENTS; c++) set_client(c, c % NUM_VCG, 1'b1, client_weight[c]);
+    wait_ns(4000.0);
+    drain(80000.0);
+    for (int v = 0; v < NUM_VCG; v++) if (far_end.receiver[v].idle_frames == 0) fail($sformatf("VCG %0d sent no idle frame", v));
+
+    // each flush aborts the frame in progress and the prefetched one; up to two frame tails
+    // past the encapsulator (its FIFO and window) are lost without a count
+    reg_read_steady(REG_ABORTED, 6, value);
+    $display("ABORTED reads %0d after %0d flushes, %0d frames of the moved clients missing", value[15:0],
+             flushed.size(), far_end.missing_abortable);
+    if (value[15:0] < flushed.size() / 2) fail("ABORTED counts too few frames for the flushes under traffic");
+    if (value[15:0] > far_end.missing_abortable || value[15:0] + 2 * flushed.size() < far_end.missing_abortable)
+      fail($sformatf("ABORTED reads %0d but %0d frames went missing", value[15:0], far_end.missing_abortable));
+    check_counters();
+  endtask
+
   task automatic test_mixed();
     int cal = unequal_calendar("clustered", 1'b0);
     map_gaps = 1'b1;
@@ -1572,6 +1762,7 @@ module rosendale_gfp_tb;
       "resets_fab_cfg": test_resets_fab_cfg();
       "resets_line": test_resets_line();
       "mixed": test_mixed();
+      "flush": test_flush();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
