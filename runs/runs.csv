@@ -8,3 +8,4 @@ rtl-equiv-bad-1,2026-12-25,equiv,,,,,,39295,102827
 rtl-flow-3,2026-12-25,place,17.7,0.0,17.8,not routed,not routed,39834,106217
 rtl-cts-trial-3,2026-12-25,cts-trial,-4.6,-4.6,-18.2,not routed,not routed,,
 rtl-xcheck-1,2026-12-25,xcheck,,,,,,,
+rtl-bench-1,2026-12-25,bench,,,,,,,
