@@ -13,7 +13,7 @@ The netlist holds 93,096 cells, 23 of them macros, and 19,003 registers, with
 38,018 um2 of cell and macro area. The synthesis estimate of the layout put
 clk_line 234 ps short of its 803.7 ps period.
 
-That is nearly twice the plan's 50,000 cells, so the outline grew with it to a
+That is nearly twice the 50,000 cells of the architecture plan (section First floorplan), so the outline grew with it to a
 core of 352.728 x 235.170 um (93,073 cells at 0.2 um2 and 25,351 um2 of
 macros, at 53%).
 

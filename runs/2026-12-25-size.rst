@@ -14,7 +14,7 @@ NUM_VCG     Cells     Registers   Cell and macro area (um2)
 12          81,607    16,890      36,341.8
 ==========  ========  ==========  ==================================
 
-Both counts lie well above the plan's 50,000, so NUM_VCG is 12, the lowest
+Both counts lie well above the 50,000 of the architecture plan (section First floorplan), so NUM_VCG is 12, the lowest
 accepted setting. The count is high because the cells are small: 12,300 um2
 of standard cells for 81,600 cells is 0.15 um2 a cell, against the 0.2 um2
 that the plan assumed. The area, which sets the outline, is close to the
