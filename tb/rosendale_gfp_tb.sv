@@ -510,6 +510,15 @@ module rosendale_gfp_tb;
     end
   endfunction
 
+  // A line reset loses every queued frame and tops the client up again, so only the
+  // beats of the frame that the packet buffer has open stay owed.
+  function automatic void line_reset_owed();
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      if (owed_words[c] > beat_pos[c]) owed_words[c] = beat_pos[c];
+      owed_desc[c] = 0;
+    end
+  endfunction
+
   function automatic void take_credit(int client, int words, bit desc);
     credit_events++;
     if (words > RING_WORDS) fail($sformatf("credit of %0d words for client %0d", words, client));
@@ -617,7 +626,10 @@ module rosendale_gfp_tb;
 
       // the fab side stays quiet while the line side is in reset
       if (!rst_line_n) begin
-        if (!pb_saw_line_reset) fab_line_assert_cycle = fab_cycle;
+        if (!pb_saw_line_reset) begin
+          fab_line_assert_cycle = fab_cycle;
+          line_reset_owed();
+        end
         pb_saw_line_reset = 1'b1;
         if (int'(fab_cycle) >= fab_line_assert_cycle + 6 && (s_axis_tready || fab_credit_valid))
           fail("s_axis_tready or fab_credit_valid high while rst_line_n is asserted");
@@ -1031,6 +1043,19 @@ module rosendale_gfp_tb;
     @(negedge clk_fab);
   endtask
 
+  // wait for the next credit event
+  task automatic wait_credit_event(int limit);
+    int waited = 0;
+    do begin
+      @(posedge clk_fab);
+      if (++waited > limit) begin
+        fail("no credit event to reset into");
+        return;
+      end
+    end while (!fab_credit_valid);
+    @(negedge clk_fab);
+  endtask
+
   // traffic and end of run
 
   task automatic traffic(int client, bit on, int low, int high);
@@ -1259,6 +1284,14 @@ module rosendale_gfp_tb;
     traffic(3, 1'b0, 1536, 1536);
     traffic(0, 1'b1, 64, 64);
     measure(3000, 8000, "");
+
+    // 65-byte frames, the most reads a cycle, with the slowest packet buffer
+    $display("[%0.3f ns] 65-byte frames of client 1 alone, credits used after 18 clk_fab cycles", $realtime);
+    pb_credit_delay = 16;
+    traffic(0, 1'b0, 64, 64);
+    traffic(1, 1'b1, 65, 65);
+    measure(3000, 8000, "");
+    pb_credit_delay = 0;
     drain(40000.0);
     check_counters();
   endtask
@@ -1592,7 +1625,9 @@ module rosendale_gfp_tb;
   task automatic test_resets_line();
     int cal = unequal_calendar("unequal", 1'b1);
     int offsets = 6;
+    int top_up_offsets = 6;
     void'($value$plusargs("offsets=%d", offsets));
+    void'($value$plusargs("top_up_offsets=%d", top_up_offsets));
     spread_clients(64, 500);
     bring_up(cal);
     wait_ns(2000.0);
@@ -1614,6 +1649,17 @@ module rosendale_gfp_tb;
       bring_up(cal);
       wait_ns(1500.0);
     end
+
+    // rst_fab_n while the top-up after rst_line_n is being returned
+    for (int offset = 0; offset < top_up_offsets; offset++) begin
+      wait_ns(1500.0);
+      $display("[%0.3f ns] rst_line_n, then rst_fab_n %0d clk_fab cycles into the top-up", $realtime, offset);
+      pulse_line_reset(LINE_RESET_CYCLES);
+      wait_credit_event(200);
+      wait_fab(offset);
+      pulse_fab_reset(FAB_RESET_CYCLES);
+    end
+    wait_ns(1500.0);
 
     // all resets together from a random point
     wait_ns(test_prng.range(10, 2000));
