@@ -8,5 +8,9 @@ switch [file rootname [file tail $::env(LAYOUT_SCRIPT)]] {
     place { check_run {placement power_grid} }
     cts_trial { check_run {placement power_grid clocked} }
     timing { check_run placement }
+    cts { check_run {placement power_grid clocked} }
+    route { check_run {placement power_grid clocked routed route_violations antennas} }
+    final { check_run {placement power_grid clocked routed} }
+    clock_report { check_run clocked }
 }
 source $::env(LAYOUT_SCRIPT)
