@@ -85,11 +85,18 @@ $(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/4_cts.odb flow/route.tcl flow/corners
 
 $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/5_route.odb flow/final.tcl scripts/merge_gds.py $(LAYOUT_SCRIPTS)
 	$(call layout_pinned,flow/final.tcl) 2>&1 | tee $(RESULTS_DIR)/6_final.log
-	klayout -zz -rd def=$(RESULTS_DIR)/6_final.def -rd gds=$@ -rd platform=$(PLATFORM_DIR) -r scripts/merge_gds.py 2>&1 | tee $(RESULTS_DIR)/6_final_gds.log
+	klayout -zz -rd def_file=$(RESULTS_DIR)/6_final.def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) -r scripts/merge_gds.py 2>&1 | tee $(RESULTS_DIR)/6_final_gds.log
 
-clock-report: $(RESULTS_DIR)/4_cts.odb scripts/clock_report.tcl flow/corners.tcl
-	CLOCK_DB=$(or $(CLOCK_DB),$(RESULTS_DIR)/4_cts.odb) $(call layout_pinned,scripts/clock_report.tcl) 2>&1 \
-	    | tee $(RESULTS_DIR)/clock_report.log
+# Clock tree figures of a database, one corner a run; CLOCK_DB names another than the tree's
+CLOCK_DB ?= $(RESULTS_DIR)/4_cts.odb
+clock-report: $(CLOCK_DB) scripts/clock_report.tcl flow/corners.tcl
+	status=0; \
+	for corner in slow:SS fast:FF; do \
+	    CORNERS=$${corner%:*} CORNER_PROCESSES=$${corner#*:} CLOCK_DB=$(CLOCK_DB) \
+	        $(call layout_pinned,scripts/clock_report.tcl) 2>&1 | tee $(RESULTS_DIR)/clock_report_$${corner%:*}.log \
+	        || status=1; \
+	done; \
+	exit $$status
 
 # Documents build without warnings
 .PHONY: docs
@@ -99,3 +106,32 @@ docs:
 	done
 	python3 -m docutils --report=2 --halt=2 README.rst /dev/null
 	@echo "docs: every document builds"
+
+# Scan shift through every chain of the placed netlist; VERILATE names the simulator, with Verilator's options
+SCAN_DIR = build/scan
+VERILATE ?= verilator
+.PHONY: scan-shift
+SCAN_DB ?= $(RESULTS_DIR)/3_place.odb
+scan-shift: $(SCAN_DB) flow/netlist.tcl scripts/scan_shift.py tests/scan/scan_shift_tb.sv
+	@mkdir -p $(SCAN_DIR)
+	NETLIST_DB=$(SCAN_DB) NETLIST=$(SCAN_DIR)/rosendale_gfp.v $(call layout,flow/netlist.tcl) 2>&1 | tee $(SCAN_DIR)/netlist.log
+	VERILATE="$(VERILATE)" python3 scripts/scan_shift.py --netlist $(SCAN_DIR)/rosendale_gfp.v --work $(SCAN_DIR)/run \
+	    2>&1 | tee $(SCAN_DIR)/scan_shift.log
+
+# Regional clock gate coverage and SLVT share of the placed database
+.PHONY: gate-coverage
+gate-coverage: $(RESULTS_DIR)/3_place.odb scripts/gate_coverage.tcl
+	@mkdir -p $(SCAN_DIR)
+	$(call layout,scripts/gate_coverage.tcl) 2>&1 | tee $(SCAN_DIR)/gate_coverage.log
+
+# Sign-off: the whole run on the final layout, then the project's own checks on it
+SIGNOFF_OUT = build/signoff/rosendale_gfp
+.PHONY: signoff
+signoff: $(RESULTS_DIR)/6_final.gds
+	status=0; \
+	signoff run signoff/rosendale_gfp.toml -D results=$(RESULTS_DIR) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) clock-report CLOCK_DB=$(RESULTS_DIR)/6_final.odb || status=1; \
+	$(MAKE) scan-shift SCAN_DB=$(RESULTS_DIR)/6_final.odb SCAN_DIR=build/scan_final || status=1; \
+	COVERAGE_DB=$(RESULTS_DIR)/6_final.odb $(MAKE) gate-coverage || status=1; \
+	$(MAKE) xcheck || status=1; \
+	exit $$status

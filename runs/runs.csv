@@ -9,3 +9,8 @@ rtl-flow-3,2026-12-25,place,17.7,0.0,17.8,not routed,not routed,39834,106217
 rtl-cts-trial-3,2026-12-25,cts-trial,-4.6,-4.6,-18.2,not routed,not routed,,
 rtl-xcheck-1,2026-12-25,xcheck,,,,,,,
 rtl-bench-1,2026-12-25,bench,,,,,,,
+rtl-scan-gates-1,2026-12-25,scan-gates,,,,,,,106217
+pd-cts-1,2026-12-25,cts,23.1,0.0,10.1,not routed,not routed,40368,113360
+pd-route-fail-1,2026-12-25,route,22.7,0.0,10.1,0,1206,40584,
+pd-route-1,2026-12-25,route,18.0,0.0,10.1,0,0,40579,115168
+pd-final-1,2026-12-25,final,22.9,0.0,8.8,0,0,40579,115168

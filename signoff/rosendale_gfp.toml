@@ -1,6 +1,15 @@
 include = "signoff/rosendale_gfp.limits.toml"
 design = "design.json"
 
+# The flow's results folder; make signoff passes its own
+[vars]
+results = "build/flow"
+
+[files]
+synth = "$results/synth.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]

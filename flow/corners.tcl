@@ -1,0 +1,72 @@
+# Libraries at the slow and fast corners
+
+set_thread_count 8
+set platform $::env(PLATFORM_DIR)
+
+# Read the technology, the cells in three flavours and the macros
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro $::env(MACROS) {
+    read_lef $platform/lef/$macro.lef
+}
+
+# Copy the macros' views for each corner
+# The macros have one typical view, which both corners read, and the SDC derates it by 10%. The timer takes one
+# library name once, so each corner reads a run-time copy under a name of its own.
+proc macro_view {macro corner} {
+    set folder $::env(RESULTS_DIR)/libraries
+    file mkdir $folder
+    set source [open $::env(PLATFORM_DIR)/lib/NLDM/$macro.lib]
+    set text [read $source]
+    close $source
+    if {![regsub {library\s*\(\s*[A-Za-z0-9_]+\s*\)} $text "library (${macro}_$corner)" text]} {
+        error "corners: no library name in the view of $macro"
+    }
+    set copy [open $folder/${macro}_$corner.lib w]
+    puts -nonewline $copy $text
+    close $copy
+    return $folder/${macro}_$corner.lib
+}
+
+# Read SS for setup and FF for hold
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) process $::env(CORNER_PROCESSES) {
+    foreach flavour {LVT RVT SLVT} {
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${process}_nldm_220123.lib
+        foreach group {INVBUF_%s_%s_nldm_220122 AO_%s_%s_nldm_211120 OA_%s_%s_nldm_211120 SIMPLE_%s_%s_nldm_211120} {
+            read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[format $group $flavour $process].lib.gz
+        }
+    }
+    foreach macro $::env(MACROS) {
+        read_liberty -corner $corner [macro_view $macro $corner]
+    }
+}
+
+# Set wire values
+# The kit gives M8 and M9 no resistance, which stops the grid analysis, so take the extraction rules' values.
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Report setup and hold at each corner
+proc report_corners {stage label} {
+    foreach corner $::env(CORNERS) {
+        set figures {}
+        foreach delay {max min} {
+            set worst [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack]
+            set failing [find_timing_paths -path_delay $delay -scenes $corner -slack_max 0 -group_path_count 100000 \
+                -endpoint_path_count 1]
+            set total 0.0
+            foreach path $failing {
+                set total [expr {$total + [get_property $path slack]}]
+            }
+            lappend figures [get_property [lindex $worst 0] slack] $total [llength $failing]
+        }
+        puts [format "%s: %s, %s corner: setup %.1f ps (TNS %.1f ps, %d ends), hold %.1f ps (TNS %.1f ps, %d ends)" \
+            $stage $label $corner {*}$figures]
+    }
+}
