@@ -148,8 +148,8 @@ set taps [lsort -real -decreasing -index 0 $taps]
 # the first tap beyond the stage length, and the taps in between hang on the stage's net.
 proc trunk_stage {x} {
     global block db stage previous middle row_height
-    set buffer [odb::dbInst_create $block [$db findMaster $::env(CTS_TRUNK_BUFFER)] clock_trunk_$stage]
-    set net [odb::dbNet_create $block clock_trunk_$stage]
+    set buffer [odb::dbInst_create $block [$db findMaster $::env(CTS_TRUNK_BUFFER)] clock_trunk_buffer_$stage]
+    set net [odb::dbNet_create $block clock_trunk_net_$stage]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $net
@@ -200,7 +200,7 @@ dict for {region gate} $gates {
 detailed_placement
 set hand_cells [concat [dict values $gates] [dict values $roots] [list $free_buffer]]
 for {set index 0} {$index < $stage} {incr index} {
-    lappend hand_cells [$block findInst clock_trunk_$index]
+    lappend hand_cells [$block findInst clock_trunk_buffer_$index]
 }
 set_dont_touch [lmap inst $hand_cells { get_cells [$inst getName] }]
 
@@ -271,7 +271,7 @@ dict for {region net} $region_roots {
         unset_dont_touch [get_cells [$tap getName]]
         set pad [insert_buffer -buffer_cell $::env(CTS_PAD_BUFFER) -load_pins [get_pins [$tap getName]/$pin_name] \
             -location [list [microns $x] [expr {[microns $y] - $row_height}]] \
-            -buffer_name clock_pad_$region -net_name clock_pad_$region]
+            -buffer_name clock_pad_buffer_$region -net_name clock_pad_net_$region]
         set_dont_touch [list $pad [get_cells [$tap getName]]]
         estimate_parasitics -placement
         dict set latest $region [latest_arrival $net]
@@ -314,8 +314,8 @@ foreach entry $macro_pins {
     if {$nearest eq ""} {
         error "cts: no register leaf on [$net getName] for [[$iterm getInst] getName]"
     }
-    set buffer [odb::dbInst_create $block [$db findMaster $::env(CTS_TRUNK_BUFFER)] clock_macro_$index]
-    set leaf [odb::dbNet_create $block clock_macro_$index]
+    set buffer [odb::dbInst_create $block [$db findMaster $::env(CTS_TRUNK_BUFFER)] clock_macro_buffer_$index]
+    set leaf [odb::dbNet_create $block clock_macro_net_$index]
     $leaf setSigType CLOCK
     [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
     [$buffer findITerm Y] connect $leaf
@@ -347,8 +347,8 @@ foreach entry $hung {
         }
         set upper [[[$driver getInst] findITerm A] getNet]
         if {$feed eq $buffer} {
-            set feed [odb::dbInst_create $block [$db findMaster $::env(CTS_TRUNK_BUFFER)] [$buffer getName]_branch]
-            set branch [odb::dbNet_create $block [$buffer getName]_branch]
+            set feed [odb::dbInst_create $block [$db findMaster $::env(CTS_TRUNK_BUFFER)] [$buffer getName]_feed]
+            set branch [odb::dbNet_create $block [$buffer getName]_branch_net]
             $branch setSigType CLOCK
             [$buffer findITerm A] disconnect
             [$buffer findITerm A] connect $branch
