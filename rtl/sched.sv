@@ -50,7 +50,6 @@ module sched
   logic [NUM_VCG-1:0][3:0]     repeat_count;
   logic [NUM_VCG-1:0]          outstanding;
   logic [NUM_VCG-1:0]          tried;
-  logic [4:0]                  vcg_pointer;
 
   // search stage
   logic                        search_valid;
@@ -85,9 +84,8 @@ module sched
 
   assign retry_mask_wide = 32'(retry_mask);
 
-  // choose the next requesting VCG after the last one searched
+  // choose the requesting VCG searched most recently
   logic [NUM_VCG-1:0]          candidates;
-  logic [31:0]                 candidates_wide;
   logic                        start_search;
   logic [4:0]                  chosen_vcg;
   logic                        chosen_found;
@@ -104,20 +102,69 @@ module sched
   end
 
   assign candidates = next_req_q & ~outstanding & ~tried;
-  assign candidates_wide = 32'(candidates);
+
+  // A VCG with short frames and many timeslots asks again soon after each
+  // pick, and its frame runs out in fewer cycles than a round of picks over
+  // every VCG. So the VCG searched most recently goes first. A VCG with fewer
+  // timeslots has a whole frame of its own to wait, and gets its turn because
+  // no VCG can ask again before its pick is delivered. A search that finds
+  // nothing puts its VCG last, so that a VCG retried at once cannot hold the
+  // others off. behind[i][j] is kept for i < j and is set while VCG i goes
+  // after VCG j.
+  logic [NUM_VCG-1:0]              searched;
+  logic [NUM_VCG-1:0]              missed;
+  logic [NUM_VCG-1:0][NUM_VCG-1:0] behind;
+  logic [NUM_VCG-1:0]              first;
+  logic                            pick_now;
 
   always_comb begin
-    chosen_vcg = '0;
-    chosen_found = 1'b0;
-    for (int i = 1; i <= NUM_VCG; i++) begin
-      logic [4:0] index;
-      index = 5'((int'(vcg_pointer) + i) % NUM_VCG);
-      if (!chosen_found && candidates_wide[index]) begin
-        chosen_vcg = 5'(index);
-        chosen_found = 1'b1;
+    for (int v = 0; v < NUM_VCG; v++) begin
+      searched[v] = start_search & (chosen_vcg == 5'(v));
+      missed[v] = search_valid & ~pick_now & (search_vcg == 5'(v));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      behind <= '0;
+    end else begin
+      for (int i = 0; i < NUM_VCG; i++) begin
+        for (int j = i + 1; j < NUM_VCG; j++) begin
+          if (searched[j] || missed[i]) begin
+            behind[i][j] <= 1'b1;
+          end else if (searched[i] || missed[j]) begin
+            behind[i][j] <= 1'b0;
+          end
+        end
       end
     end
   end
+
+  // pick out the candidate that goes first
+  always_comb begin
+    for (int v = 0; v < NUM_VCG; v++) begin
+      first[v] = candidates[v];
+      for (int u = 0; u < NUM_VCG; u++) begin
+        if (u < v && candidates[u] && !behind[u][v]) begin
+          first[v] = 1'b0;
+        end
+        if (u > v && candidates[u] && behind[v][u]) begin
+          first[v] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    chosen_vcg = '0;
+    for (int v = 0; v < NUM_VCG; v++) begin
+      if (first[v]) begin
+        chosen_vcg = chosen_vcg | 5'(v);
+      end
+    end
+  end
+
+  assign chosen_found = |candidates;
 
   // Searches are not overlapped, and the client counts of a pick change one
   // cycle after it, so every search sees the state left by the previous pick.
@@ -152,12 +199,8 @@ module sched
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       search_valid <= 1'b0;
-      vcg_pointer <= 5'(NUM_VCG - 1);
     end else begin
       search_valid <= start_search;
-      if (start_search) begin
-        vcg_pointer <= chosen_vcg;
-      end
     end
   end
 
@@ -191,7 +234,6 @@ module sched
   logic                        repeat_previous;
   logic [4:0]                  next_after;
   logic                        next_found;
-  logic                        pick_now;
   logic [4:0]                  picked;
   logic [3:0]                  picked_count;
 
@@ -347,6 +389,12 @@ module sched
   a_desc_spare : assert property (
     @(posedge clk) disable iff (!rst_n)
     next_valid |-> (desc_rd_data[31:27] == 5'd0)
+  );
+
+  // exactly one first candidate whenever there is one
+  a_one_first : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    $onehot0(first) && ((|candidates) == (|first))
   );
 
   // busy count never wraps

@@ -210,18 +210,28 @@ and a search that finds nothing takes two.
 Cycle  Step
 =====  ==============================================================
 t      ``next_req`` bit high at the input, registered
-t + 1  choose the next requesting VCG after the last one searched, and
+t + 1  choose a requesting VCG in the order given below, and
        register its eligible clients, pointer and count
 t + 2  pick, update the pointer and the count of consecutive picks
 t + 3  descriptor read of the picked frame, update the client counts
 t + 6  ``next_valid`` with the client, VCG and descriptor fields
 =====  ==============================================================
 
-With the region clock running, ``next_valid`` follows a rising ``next_req``
-bit by 6 cycles. A frame whose descriptor reaches the scheduler in the cycle of
-the search already counts. After a pick, the scheduler ignores that VCG's
-request until the cycle after its ``next_valid``. The encapsulator must drop
-the request in that cycle if it has no room for another frame.
+When several VCGs request at once, the VCG whose last search is the most
+recent is served first (after reset, the lower VCG number goes first). A VCG
+with many timeslots and short frames asks again soon after each pick, and its
+frame can end in fewer cycles than a round of picks over every VCG, so it must
+not wait behind VCGs that ask rarely. A VCG with few timeslots has the length
+of its own frame to wait, and it is served because no VCG can ask again before
+its pick has been delivered. A search that finds no eligible client puts its
+VCG last, so that a VCG searched again at once cannot hold the others off.
+
+With the region clock running and no other request waiting, ``next_valid``
+follows a rising ``next_req`` bit by 6 cycles. A frame whose descriptor reaches
+the scheduler in the cycle of the search already counts. After a pick, the
+scheduler ignores that VCG's request until the cycle after its ``next_valid``.
+The encapsulator must drop the request in that cycle if it has no room for
+another frame.
 
 A search that finds no eligible client marks its VCG as tried. A tried VCG is
 searched again only after an event that can make one of its clients eligible:
