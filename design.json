@@ -77,7 +77,8 @@
       "+test=resets_fab_cfg +seed=1",
       "+test=resets_line +seed=1",
       "+test=mixed +seed=2",
-      "+test=flush +seed=1"
+      "+test=flush +seed=1",
+      "+test=short_frames +big=700 +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1726,6 +1726,36 @@ module rosendale_gfp_tb;
     for (int v = 0; v < NUM_VCG; v++) if (!keep[v]) flushed.push_back(v);
   endtask
 
+  // 64-byte frames from every client, one VCG holding most of the timeslots and the eleven others sharing the
+  // rest, so that the small VCGs ask for their next frames together while the large one needs a frame every
+  // 12 to 20 cycles
+  task automatic test_short_frames();
+    int sizes[$];
+    int rest;
+    int cal;
+    int big = 700;
+    void'($value$plusargs("big=%d", big));
+    $display("[%0.3f ns] 64-byte frames, VCG 0 with %0d timeslots", $realtime, big);
+    sizes.push_back(big);
+    rest = (TIMESLOTS - big) / (NUM_VCG - 1);
+    for (int v = 1; v < NUM_VCG; v++) sizes.push_back(rest);
+    rest = TIMESLOTS;
+    foreach (sizes[v]) rest -= sizes[v];
+    sizes[0] += rest;
+    pb_greedy_percent = 100;
+    cal = new_calendar($sformatf("short %0d", big), sizes, 1'b1);
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      client_vcg[c] = c % NUM_VCG;
+      client_enable[c] = 1'b1;
+      client_weight[c] = 1;
+      traffic(c, 1'b1, 64, 64);
+    end
+    bring_up(cal);
+    measure(3000, 12000, "");
+    drain(60000.0);
+    check_counters();
+  endtask
+
   task automatic test_flush();
     int cal = unequal_calendar("unequal", 1'b1);
     int flushed[$];
@@ -1809,6 +1839,7 @@ module rosendale_gfp_tb;
       "resets_line": test_resets_line();
       "mixed": test_mixed();
       "flush": test_flush();
+      "short_frames": test_short_frames();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
