@@ -14,3 +14,4 @@ pd-cts-1,2026-12-25,cts,23.1,0.0,10.1,not routed,not routed,40368,113360
 pd-route-fail-1,2026-12-25,route,22.7,0.0,10.1,0,1206,40584,
 pd-route-1,2026-12-25,route,18.0,0.0,10.1,0,0,40579,115168
 pd-final-1,2026-12-25,final,22.9,0.0,8.8,0,0,40579,115168
+signoff-1,2026-12-25,signoff,22.9,0.0,8.8,0,0,40579,115168
