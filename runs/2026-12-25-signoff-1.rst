@@ -4,7 +4,7 @@ First whole sign-off run
 ``signoff run signoff/rosendale_gfp.toml -D results=build/pd -j 8`` ran on the
 routed layout of run pd-final-1 (commit 348e6c8: the synthesized netlist, the
 final DEF and the merged GDS), in a clean checkout of that commit with the
-locked limits beside it. It took about 40 minutes on 8 cores.
+locked limits beside it. It took 47 minutes on 8 cores.
 
 Verdict lines::
 
@@ -35,6 +35,15 @@ Verdict lines::
     PASS  clocks       16 of 16 items passed
     PASS  constrained  19 of 19 items passed
     PASS  sdc          24 of 24 items passed
+    PASS  routing      5 of 5 items passed
+    PASS  goals        2 of 2 items passed
+    ERROR record       0 of 1 items passed
+    SIGNOFF FAIL rosendale_gfp (not signed off): 24 passed; failed: crossings, ir, slack, electrical, record
+
+Figures of the run: 84,945 synthesized cells, die 81,132 um2, core 79,881 um2,
+cell area 14,854 um2, 1.09 m of signal wire, 213.05 mW of power from the
+workload's activity (macro power from the limits, so an estimate), setup slack
++28.0 ps.
 
 Setup and hold in ``func`` pass at every corner. The misses, and what follows
 from each:
@@ -42,7 +51,10 @@ from each:
 - crossings: 183 crossings had no entry. The configuration now lists them
   (Gray pointers and handshake levels into synchronizers, the three reset
   pins, and the held command, read data and credit events that the
-  synchronized levels qualify); they have not been judged again on a layout.
+  synchronized levels qualify). ``--only crossings`` on the same layout with
+  those entries then passed, 9 of 9 items.
+- record: runs/signoff.csv has no row yet. It is to be written by the next
+  whole run, on the layout rebuilt from the current RTL.
 - slack, shift mode only: 66 hold misses, worst -196 ps at SS, on the
   register handshake's synchronizer inputs (``u_regs.u_port.line_req`` to
   ``u_regs.u_req_sync.stage1``), and ``cfg_rdata`` output hold up to -49 ps.
