@@ -2,10 +2,11 @@
 Design review table
 ===================
 
-The plan was reviewed before design work by reviewers who had no part in it and who
-had only the requirements and the plan. They worked concrete cases through it and
-reported only faults that they could show with a failing case. A second review of
-the fixed plan found DR-16 to DR-20. Each fault below is fixed in the design, and
+The plan was reviewed against the requirements alone, before design work, by
+working concrete cases through it, and only faults shown with a failing case are
+listed. A second review of the fixed plan found DR-16 to DR-20, and a bench run on
+the built design found
+DR-21. Each fault below is fixed in the design, and
 the fixes are stated in the design specification and the interface specification
 as the RTL builds them.
 
@@ -100,11 +101,10 @@ entry says so and names what will.
      - LVT or SLVT trunk, muxes and gates, the north row flipped so its clock pins
        face the central channel, and a budget of 70 + 125 + 40 + 100 = 335 ps.
      - * run rtl-cts-trial-3: the tree builder's tree, without the hand-built
-         trunk, gives 357.3 to 373.7 ps, so the limit is still missed and the
-         fault is open until the trunk is built
-       * insertion and skew on each routed database at each corner: not covered
-         yet, the project's trunk plan script will cover it once the block is
-         routed
+         trunk, gives 357.3 to 373.7 ps and misses the limit
+       * run pd-final-1 (``make clock-report`` on the routed database): with the
+         trunk built along the central channel, clk_line 219.1 to 288.0 ps with
+         68.9 ps of skew at SS, 150.1 to 195.1 ps with 45.0 ps at FF
    * - DR-7
      - An enable register placed on the bare trunk next to its gate is clocked well
        before the leaves. It breaks the 80 ps skew limit and loses that early
@@ -114,9 +114,9 @@ entry says so and names what will.
        decided a cycle ahead and registered next to its gate.
      - * run rtl-cts-trial-1: the enable registers sit on balanced leaves, about
          260 ps after their gates' clock pins
-       * gate-enable slack and skew from the routed database, and the gating
-         checks of sign-off's timing: not covered yet, the trunk plan script and
-         sign-off will cover them once the block is routed
+       * run pd-final-1 (``make clock-report``): enable registers beside their
+         gates on the ungated tree, enable setup slack 387.4 to 420.7 ps at SS,
+         skew 68.9 ps
    * - DR-8
      - A 65-byte frame needs 5 ring words in 9.6 cycles, which is 0.52 reads a cycle
        and more than the 0.5 first budgeted.
@@ -257,6 +257,18 @@ entry says so and names what will.
      - test=calendar,seed=1: a CAL_SWAP write cut by rst_cfg_n and repeated, and
        repeated again after the swap, with STATUS, the CAL_SWAP read-back and the
        far-end data checked
+   * - DR-21
+     - Every client sends 64-byte frames and one VCG holds 700 of the 1,536
+       timeslots. The eleven small VCGs ask for their next frames almost together,
+       and the scheduler's round robin served the large VCG after all of them,
+       about 33 cycles later, while its frame lasts 14 to 22 cycles. It sent idle
+       frames, and the block gave 7.92 bytes a cycle.
+     - serious
+     - The scheduler keeps an order over the VCGs: the VCG searched most recently
+       goes first, and a VCG with no eligible client goes last. A VCG cannot ask
+       again until its pick is delivered, so the small VCGs still get their turn.
+     - test=short_frames,big=700,seed=1: 8.00 bytes a cycle; the same run reads
+       7.9163 on the previous scheduler
 
 Two limits of the design as built were found in the RTL after the review, and the
 specifications state them:
