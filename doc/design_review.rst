@@ -5,15 +5,15 @@ Design review table
 The plan was reviewed against the requirements alone, before design work, by
 working concrete cases through it, and only faults shown with a failing case are
 listed. A second review of the fixed plan found DR-16 to DR-20, and a bench run on
-the built design found
-DR-21. Each fault below is fixed in the design, and
-the fixes are stated in the design specification and the interface specification
-as the RTL builds them.
+the built design found DR-21. Each fault below is fixed in the design, and the
+fixes are stated in the design specification and the interface specification as
+the RTL builds them.
 
 The last column names what covers each fault now. Testbench runs are named after
 their plusargs (test=calendar,seed=1 is the run with +test=calendar +seed=1), and
-every run of the testbench's list is named at least once. No testbench result is
-kept in the run records yet, so this table claims none. Flow runs are named as in
+every run of the testbench's list is named at least once. Every run passes on
+the current RTL (run record "Testbench and mutants at twelve VCGs", and the
+sign-off bench on commit a9e1cf6). Flow runs are named as in
 the run records, and their results are given. Where nothing covers a fault yet, the
 entry says so and names what will.
 
