@@ -53,3 +53,23 @@ and the bench's packet buffer answers within 18.
 Not covered: the scan shift through the chains, gate-level simulation, a
 random start state in the sign-off bench, and the saturation of the status
 counters at 0xFFFF.
+
+Later runs
+----------
+
+A scenario with rst_fab_n inside the credit top-up after rst_line_n now
+catches the pending-reset survivor (ingress_fab.sv:344), and a ninth run
+(test=short_frames) sends 64-byte frames from every client with VCG 0 holding
+700 timeslots. That run found the scheduler fault of DR-21 (7.9163 bytes a
+cycle on the old scheduler) and passes on commit a9e1cf6. There, sign-off's
+function checks give::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 11 s
+    PASS  bench        14 of 14 items passed, 69 s
+    PASS  mutants      2 of 2 items passed, 276 s
+
+with 11.5 s of simulation for the nine runs. The survivors of that draw are
+ingress_line.sv:502 and clocks.sv:108 and :96 (as above) and sched.sv:123
+(``pick_now`` in the logic of ``missed``), which is new with the changed
+scheduler and has no better test yet.
