@@ -419,8 +419,9 @@ the budget needs it.
      - 335
 
 The margin is 15 ps. The trial trees, which the tree builder made without this
-trunk, miss the limit by about 24 ps (section Trial clock tree), so the trunk must
-be built by hand as described here. The SRAM clock pins are balanced with the flops
+trunk, miss the limit by about 24 ps (section Trial clock tree). With the trunk
+built as described here (section Clock tree), the routed clk_line insertion is
+219 to 288 ps at the slow corner with 68.9 ps of skew (run pd-final-1). The SRAM clock pins are balanced with the flops
 of their region, not put on a separate tree. clk_fab enters mid-west and has a
 small tree under the same limits. clk_cfg has a small tree near the north edge.
 
@@ -520,7 +521,7 @@ lengths on a calendar with VCGs of unequal size, and prints the bytes of client 
 frames (idle frames excluded) delivered per clk_line cycle after the pipeline has
 filled. The throughput requirement is 8 bytes a cycle.
 
-So far the flow has run through placement and a trial clock tree (runs rtl-flow-3
-and rtl-cts-trial-3), and the placed netlist has been proved equal to the RTL (run
-rtl-equiv-1). Routing, hold repair at both corners, the power and drop analysis,
-the GDS and a whole sign-off run have not been done.
+So far the flow has run through placement (run rtl-flow-3), the clock trees,
+repair at both corners, routing and the GDS (run pd-final-1), and the placed
+netlist has been proved equal to the RTL (run rtl-equiv-1). The first whole
+sign-off run is recorded in ``runs/``.
