@@ -33,15 +33,36 @@ proc macro_view {macro corner} {
 # Read SS for setup and FF for hold
 define_corners {*}$::env(CORNERS)
 foreach corner $::env(CORNERS) process $::env(CORNER_PROCESSES) {
+    set libraries($corner) {}
     foreach flavour {LVT RVT SLVT} {
-        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${process}_nldm_220123.lib
+        lappend libraries($corner) $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${process}_nldm_220123.lib
         foreach group {INVBUF_%s_%s_nldm_220122 AO_%s_%s_nldm_211120 OA_%s_%s_nldm_211120 SIMPLE_%s_%s_nldm_211120} {
-            read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[format $group $flavour $process].lib.gz
+            lappend libraries($corner) $platform/lib/NLDM/asap7sc7p5t_[format $group $flavour $process].lib.gz
         }
     }
     foreach macro $::env(MACROS) {
-        read_liberty -corner $corner [macro_view $macro $corner]
+        lappend libraries($corner) [macro_view $macro $corner]
     }
+    foreach library $libraries($corner) {
+        read_liberty -corner $corner $library
+    }
+}
+
+# Read the functional and scan shift constraints against the built tree
+# Shift gets a scene at each corner of its own, so that repair also pads the hold paths that scan_clk times
+# across the three trees. The functional mode must be named before any constraint is read, since the first
+# mode named replaces the unnamed one with all its constraints.
+proc read_modes {} {
+    set_mode func
+    read_sdc constraints/func.sdc
+    set_propagated_clock [all_clocks]
+    set_mode shift
+    foreach corner $::env(CORNERS) {
+        define_scene shift_$corner -mode shift -liberty $::libraries($corner)
+    }
+    read_sdc constraints/shift.sdc
+    set_propagated_clock [all_clocks]
+    set_mode func
 }
 
 # Set wire values
@@ -54,7 +75,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Report setup and hold at each corner
 proc report_corners {stage label} {
-    foreach corner $::env(CORNERS) {
+    foreach corner [lmap scene [get_scenes] { get_name $scene }] {
         set figures {}
         foreach delay {max min} {
             set worst [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack]
@@ -66,7 +87,7 @@ proc report_corners {stage label} {
             }
             lappend figures [get_property [lindex $worst 0] slack] $total [llength $failing]
         }
-        puts [format "%s: %s, %s corner: setup %.1f ps (TNS %.1f ps, %d ends), hold %.1f ps (TNS %.1f ps, %d ends)" \
+        puts [format "%s: %s, %s scene: setup %.1f ps (TNS %.1f ps, %d ends), hold %.1f ps (TNS %.1f ps, %d ends)" \
             $stage $label $corner {*}$figures]
     }
 }

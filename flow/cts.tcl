@@ -4,6 +4,7 @@ source flow/corners.tcl
 set results $::env(RESULTS_DIR)
 
 read_db $results/3_place.odb
+set_mode func
 read_sdc constraints/func.sdc
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -388,17 +389,16 @@ foreach clock {clk_line clk_fab clk_cfg} {
 # Keep the tree's cells out of data-path repair
 set_dont_use [concat $::env(CTS_TREE_BUFFERS) $::env(CTS_ROOT_BUFFER) $::env(CTS_PAD_BUFFER)]
 
-# Time the port budgets against the built tree
+# Time the port budgets against the built tree, in both modes
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
+read_modes
 estimate_parasitics -placement
 
 report_corners cts "before repair"
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
     > $results/4_cts_setup_before.rpt
 
-# Repair setup and hold at both corners
+# Repair setup and hold at both corners and in both modes
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 

@@ -5,8 +5,7 @@ set results $::env(RESULTS_DIR)
 
 read_db $results/5_route.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
+read_modes
 
 # Write the layout before extraction, which drops the router's patches
 write_db $results/6_final.odb

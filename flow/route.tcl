@@ -6,8 +6,7 @@ set results $::env(RESULTS_DIR)
 read_db $results/4_cts.odb
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
+read_modes
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use [concat $::env(CTS_TREE_BUFFERS) $::env(CTS_ROOT_BUFFER) $::env(CTS_PAD_BUFFER)]
