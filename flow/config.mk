@@ -41,6 +41,8 @@ export SCAN_OUT_GATE = AND2x2_ASAP7_75t_R
 
 # Placement
 export PLACE_DENSITY = 0.60
+export PORT_BUFFER = BUFx2_ASAP7_75t_R
+export CLOCK_PORTS = clk_line clk_fab clk_cfg scan_clk
 
 # Clock tree trial
 export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL

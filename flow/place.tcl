@@ -18,6 +18,31 @@ stitch_scan_chains $::env(SCAN_CHAINS)
 # Buffer the ports
 buffer_ports
 
+# Buffer the test ports too
+# Port buffering leaves out the inputs that case analysis holds, and the chain outputs' gates drive their ports
+# straight, so each port but the clock roots gets a buffer of its own here.
+proc port_unbuffered {bterm} {
+    set cells [lmap iterm [[$bterm getNet] getITerms] { [[$iterm getInst] getMaster] getName }]
+    expr {[llength $cells] != 1 || ![string match BUF* [lindex $cells 0]]}
+}
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND} || $name in $::env(CLOCK_PORTS) || ![port_unbuffered $bterm]} {
+        continue
+    }
+    set label [regsub -all {[^A-Za-z0-9]+} $name _]
+    insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets -of_objects [get_ports $name]] \
+        -buffer_name port_buffer_$label -net_name port_net_$label
+}
+set unbuffered [lmap bterm [$block getBTerms] {
+    expr {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $::env(CLOCK_PORTS) &&
+        [port_unbuffered $bterm] ? [$bterm getName] : [continue]}
+}]
+if {[llength $unbuffered]} {
+    error "place: [llength $unbuffered] ports still meet logic unbuffered, such as [lindex $unbuffered 0]"
+}
+
 # Place again with the chains, for timing and routability
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
 
