@@ -78,7 +78,8 @@
       "+test=resets_line +seed=1",
       "+test=mixed +seed=2",
       "+test=flush +seed=1",
-      "+test=short_frames +big=700 +seed=1"
+      "+test=short_frames +big=700 +seed=1",
+      "+test=client_writes +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

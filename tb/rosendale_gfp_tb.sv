@@ -1756,6 +1756,43 @@ module rosendale_gfp_tb;
     check_counters();
   endtask
 
+  // VCG 0 owns every timeslot and carries 64-byte frames from four clients while firmware keeps rewriting the
+  // CLIENT registers of the disabled clients. Each write makes the eleven idle VCGs search again and find
+  // nothing, and a 64-byte frame on the whole line leaves VCG 0 little slack for its next pick, so none of
+  // those searches may go ahead of it.
+  task automatic test_client_writes();
+    int sizes[$];
+    int cal;
+    int writes = 0;
+    bit window_over = 1'b0;
+    for (int v = 0; v < NUM_VCG; v++) sizes.push_back(v == 0 ? TIMESLOTS : 0);
+    cal = new_calendar("VCG 0 alone", sizes, 1'b0);
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      client_vcg[c] = c < 4 ? 0 : 1 + c % (NUM_VCG - 1);
+      client_enable[c] = c < 4;
+      client_weight[c] = 1;
+      if (c < 4) traffic(c, 1'b1, 64, 64);
+    end
+    bring_up(cal);
+
+    // move the disabled clients among the idle VCGs during the measurement
+    $display("[%0.3f ns] CLIENT writes for the disabled clients under 64-byte frames on VCG 0", $realtime);
+    fork
+      begin
+        measure(1000, 6000, "");
+        window_over = 1'b1;
+      end
+      while (!window_over) begin
+        int c = 4 + writes % (NUM_CLIENTS - 4);
+        set_client(c, 1 + (client_vcg[c] + writes) % (NUM_VCG - 1), 1'b0, client_weight[c]);
+        writes++;
+      end
+    join
+    $display("[%0.3f ns] %0d CLIENT writes", $realtime, writes);
+    drain(40000.0);
+    check_counters();
+  endtask
+
   task automatic test_flush();
     int cal = unequal_calendar("unequal", 1'b1);
     int flushed[$];
@@ -1840,6 +1877,7 @@ module rosendale_gfp_tb;
       "mixed": test_mixed();
       "flush": test_flush();
       "short_frames": test_short_frames();
+      "client_writes": test_client_writes();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
