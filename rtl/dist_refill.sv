@@ -497,17 +497,17 @@ module dist_refill
 
   // a beat whose word was never fetched runs its window dry
   a_window_fetched : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     pop |-> (front_valid && (q_uncovered[0] == '0))
   );
 
   a_queue_room : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     s3_valid |-> (insert_position < 5'(QUEUE))
   );
 
   a_fifo_word : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     pick_valid |-> ((pick & ~eligible) == '0)
   );
 

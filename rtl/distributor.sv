@@ -628,23 +628,23 @@ module distributor
 
   // no work reaches the region while its clock is off
   a_clock_on_for_work : assert property (
-    @(posedge clk_ungated) disable iff (!rst_n)
+    @(posedge clk_ungated) disable iff (rst_n !== 1'b1)
     (req_second | fifo_wr_valid | flush_done_valid | cal_swap_req | status_clear
      | (cal_req & ~access_wait_low)) |-> gate_open
   );
 
   a_bank_port_free : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !(issue && access_go && (beat_bank == access_bank))
   );
 
   a_frame_long_enough : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     period_valid |-> (period >= 16'(MIN_FRAME_BEATS))
   );
 
   a_read_ahead_primed : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !underflow
   );
 

@@ -926,22 +926,22 @@ module encap
 
   // no work reaches the region while its clock is off
   a_clock_on_for_work : assert property (
-    @(posedge clk_ungated) disable iff (!rst_n)
+    @(posedge clk_ungated) disable iff (rst_n !== 1'b1)
     (fifo_rd_valid | flush_valid | next_valid) |-> gate_open
   );
 
   a_next_frame_expected : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     next_valid |-> ((next_held & (NUM_VCG'(1) << next_vcg)) == '0)
   );
 
   a_one_flush_at_a_time : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     flush_now |-> !abort_busy
   );
 
   a_fifo_room : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     select_valid |-> ((select & read_one) != '0) || ((select & room) != '0)
   );
 

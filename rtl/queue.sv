@@ -335,7 +335,7 @@ module queue
 
   // no work while the region clock is stopped
   a_queue_clock_on : assert property (
-    @(posedge line_clk) disable iff (!rst_n)
+    @(posedge line_clk) disable iff (rst_n !== 1'b1)
     (q_wr_valid | q_desc_wr_valid | q_rd_valid | desc_rd_valid) |-> gate_open
   );
 

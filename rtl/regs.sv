@@ -369,7 +369,7 @@ module regs
 
   // a calendar answer comes only to a request
   a_cal_done_requested : assert property (
-    @(posedge line_clk) disable iff (!line_rst_n)
+    @(posedge line_clk) disable iff (line_rst_n !== 1'b1)
     cal_done |-> cal_req
   );
 

@@ -370,36 +370,36 @@ module sched
 
   // no work while the region clock is stopped
   a_sched_clock_on : assert property (
-    @(posedge line_clk) disable iff (!rst_n)
+    @(posedge line_clk) disable iff (rst_n !== 1'b1)
     (frame_start_valid | frame_done_valid | client_config_changed) |-> gate_open
   );
 
   // frames start and end only for clients with a pick
   a_start_busy : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     frame_start_valid |-> (busy_count[frame_start_client] != 2'd0)
   );
 
   a_done_busy : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     frame_done_valid |-> (busy_count[frame_done_client] != 2'd0)
   );
 
   // descriptor spare bits are zero
   a_desc_spare : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     next_valid |-> (desc_rd_data[31:27] == 5'd0)
   );
 
   // exactly one first candidate whenever there is one
   a_one_first : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0(first) && ((|candidates) == (|first))
   );
 
   // busy count never wraps
   a_busy_limit : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     pick_valid |-> (busy_count[pick_client] != 2'd3)
   );
 
