@@ -42,7 +42,8 @@ export SCAN_OUT_GATE = AND2x2_ASAP7_75t_R
 # Placement
 export PLACE_DENSITY = 0.60
 export PORT_BUFFER = BUFx2_ASAP7_75t_R
-export CLOCK_PORTS = clk_line clk_fab clk_cfg scan_clk
+export SCAN_CLOCK_BUFFER = BUFx8_ASAP7_75t_R
+export CLOCK_PORTS = clk_line clk_fab clk_cfg
 
 # Clock tree trial
 export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
@@ -66,7 +67,7 @@ export CTS_PAD_TOLERANCE = 15
 export CLOCK_INSERTION_LIMIT = 350
 export CLOCK_SKEW_LIMIT = 80
 export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
 
 # Routing
 export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \

@@ -20,28 +20,52 @@ buffer_ports
 
 # Buffer the test ports too
 # Port buffering leaves out the inputs that case analysis holds, and the chain outputs' gates drive their ports
-# straight, so each port but the clock roots gets a buffer of its own here.
-proc port_unbuffered {bterm} {
-    set cells [lmap iterm [[$bterm getNet] getITerms] { [[$iterm getInst] getMaster] getName }]
-    expr {[llength $cells] != 1 || ![string match BUF* [lindex $cells 0]]}
+# straight, so each port but the functional clock roots gets a buffer of its own here.
+proc port_buffer {bterm} {
+    set iterms [[$bterm getNet] getITerms]
+    if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        return [[lindex $iterms 0] getInst]
+    }
+    return NULL
 }
 set block [ord::get_db_block]
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getSigType] in {POWER GROUND} || $name in $::env(CLOCK_PORTS) || ![port_unbuffered $bterm]} {
-        continue
-    }
-    set label [regsub -all {[^A-Za-z0-9]+} $name _]
-    insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets -of_objects [get_ports $name]] \
-        -buffer_name port_buffer_$label -net_name port_net_$label
-}
-set unbuffered [lmap bterm [$block getBTerms] {
-    expr {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $::env(CLOCK_PORTS) &&
-        [port_unbuffered $bterm] ? [$bterm getName] : [continue]}
+set ports [lmap bterm [$block getBTerms] {
+    expr {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $::env(CLOCK_PORTS) ? [continue] : $bterm}
 }]
-if {[llength $unbuffered]} {
-    error "place: [llength $unbuffered] ports still meet logic unbuffered, such as [lindex $unbuffered 0]"
+foreach bterm $ports {
+    if {[port_buffer $bterm] eq "NULL"} {
+        set name [$bterm getName]
+        set label [regsub -all {[^A-Za-z0-9]+} $name _]
+        set cell [expr {$name eq "scan_clk" ? $::env(SCAN_CLOCK_BUFFER) : $::env(PORT_BUFFER)}]
+        insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_ports $name]] \
+            -buffer_name port_buffer_$label -net_name port_net_$label
+    }
 }
+
+# Give each root mux its own scan_clk buffer
+# In shift mode scan_clk is a clock, which later repair leaves alone, and one buffer cannot drive the wire to
+# all three muxes within the slew limit.
+set scan_clock_net [[[port_buffer [$block findBTerm scan_clk]] findITerm Y] getNet]
+set index 0
+foreach iterm [$scan_clock_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $::env(SCAN_CLOCK_BUFFER) \
+            -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name scan_clock_buffer_$index -net_name scan_clock_net_$index
+        incr index
+    }
+}
+
+# Keep the port buffers through the later repairs, which would take some out again
+set port_buffers [lmap bterm $ports { port_buffer $bterm }]
+if {"NULL" in $port_buffers} {
+    error "place: a port still meets logic unbuffered"
+}
+set_dont_touch [concat [lmap inst $port_buffers { get_cells [$inst getName] }] [get_cells scan_clock_buffer_*]]
+puts "place: [llength $port_buffers] port buffers and $index scan_clk buffers kept"
 
 # Place again with the chains, for timing and routability
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
@@ -55,6 +79,11 @@ detailed_placement
 improve_placement
 check_placement -verbose
 global_connect
+
+set unbuffered [lmap bterm $ports { expr {[port_buffer $bterm] eq "NULL" ? [$bterm getName] : [continue]} }]
+if {[llength $unbuffered]} {
+    error "place: [llength $unbuffered] ports meet logic unbuffered, such as [lindex $unbuffered 0]"
+}
 
 write_db $results/3_place.odb
 write_def $results/3_place.def
