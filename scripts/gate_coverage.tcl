@@ -168,11 +168,13 @@ foreach {register count} [lsort -integer -decreasing -stride 2 -index 1 $groups]
 }
 
 # Count the SLVT cells
+# Taps and fill hold no logic, so they stay out of the count.
 set cells 0
 set slvt 0
+set empty [concat $::env(TAP_CELL_NAME) $::env(FILL_CELLS)]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} {
+    if {[$master isBlock] || [$master getName] in $empty} {
         continue
     }
     incr cells
@@ -181,7 +183,7 @@ foreach inst [$block getInsts] {
     }
 }
 set share [expr {100.0 * $slvt / $cells}]
-puts [format "coverage: %d SLVT of %d standard cells, taps included, %.2f%% (at most %.1f%%)" $slvt $cells $share $slvt_max]
+puts [format "coverage: %d SLVT of %d standard cells without taps and fill, %.2f%% (at most %.1f%%)" $slvt $cells $share $slvt_max]
 if {$share > $slvt_max} {
     lappend failures [format "SLVT share %.2f%% is above %.1f%%" $share $slvt_max]
 }
