@@ -43,6 +43,11 @@ def say(text):
     print(f"scan-shift: {text}", flush=True)
 
 
+def cell_family(master):
+    """A cell's function without its drive and threshold flavour, since repair may resize the output gates."""
+    return re.sub(r"x[0-9p]+_ASAP7_75t_[A-Z]+$", "", master)
+
+
 def net_name(text):
     text = text.strip()
     return text[1:].strip() if text.startswith("\\") else text
@@ -118,7 +123,7 @@ class Netlist:
                     found.append(("flop", inst, inversions))
                 elif self.is_repeater(inst) and name == "A":
                     follow = (self.pins[inst].get("Y"), inversions + bool(INVERTERS.match(master)), gated)
-                elif master == gate and name == "A" and not gated:
+                elif cell_family(master) == cell_family(gate) and name == "A" and not gated:
                     follow = (self.pins[inst].get("Y"), inversions, inst)
                 if follow and follow[0] and follow[0] not in seen:
                     seen.add(follow[0])
