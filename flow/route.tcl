@@ -40,8 +40,18 @@ estimate_parasitics -global_routing
 report_corners route "global route"
 
 # Repair the timing that the global routes change
+# The slew margin keeps a tenth of each limit in hand for the detailed routes.
 global_route -start_incremental
-repair_design
+repair_design -case_ports -slew_margin $::env(ROUTE_SLEW_MARGIN)
+
+# Repair the test enables' trees for slew as well
+# Both modes hold scan_en and test_mode constant, so the timer gives their nets no slew and the repair above
+# passes them by, though sign-off judges it (0.35 ns on scan_en leaves against 0.32). Their case values are
+# lifted for one more repair of the design rules and then set again.
+set_mode func
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
