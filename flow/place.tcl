@@ -70,6 +70,21 @@ puts "place: [llength $port_buffers] port buffers and $index scan_clk buffers ke
 # Place again with the chains, for timing and routability
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
 
+# Put each port buffer beside its pin
+# The placer leaves some of them next to their logic, so that a buffer kept from repair drives the long wire
+# to its pin. Beside the pin it drives only the pin, and repair buffers the wire on the logic's side.
+set core [$block getCoreArea]
+foreach bterm $ports {
+    set buffer [port_buffer $bterm]
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set box [$buffer getBBox]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$box getDX])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$box getDY])}]
+    $buffer setLocation $x $y
+}
+
 # Repair slew, load and fanout, scan_en included
 estimate_parasitics -placement
 repair_design -case_ports
