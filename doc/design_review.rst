@@ -13,7 +13,7 @@ The last column names what covers each fault now. Testbench runs are named after
 their plusargs (test=calendar,seed=1 is the run with +test=calendar +seed=1), and
 every run of the testbench's list is named at least once. Every run passes on
 the current RTL (run record "Testbench and mutants at twelve VCGs", and the
-sign-off bench on commit a9e1cf6). Flow runs are named as in
+sign-off bench on commit 3b31b4e). Flow runs are named as in
 the run records, and their results are given. Where nothing covers a fault yet, the
 entry says so and names what will.
 
@@ -102,9 +102,9 @@ entry says so and names what will.
        face the central channel, and a budget of 70 + 125 + 40 + 100 = 335 ps.
      - * run rtl-cts-trial-3: the tree builder's tree, without the hand-built
          trunk, gives 357.3 to 373.7 ps and misses the limit
-       * run pd-final-1 (``make clock-report`` on the routed database): with the
-         trunk built along the central channel, clk_line 219.1 to 288.0 ps with
-         68.9 ps of skew at SS, 150.1 to 195.1 ps with 45.0 ps at FF
+       * run pd-final-6 (``make clock-report`` on the routed database): with the
+         trunk built along the central channel, clk_line 225.1 to 291.9 ps with
+         66.8 ps of skew at SS, 149.6 to 198.2 ps with 48.6 ps at FF; pass
    * - DR-7
      - An enable register placed on the bare trunk next to its gate is clocked well
        before the leaves. It breaks the 80 ps skew limit and loses that early
@@ -114,9 +114,9 @@ entry says so and names what will.
        decided a cycle ahead and registered next to its gate.
      - * run rtl-cts-trial-1: the enable registers sit on balanced leaves, about
          260 ps after their gates' clock pins
-       * run pd-final-1 (``make clock-report``): enable registers beside their
-         gates on the ungated tree, enable setup slack 387.4 to 420.7 ps at SS,
-         skew 68.9 ps
+       * run pd-final-6 (``make clock-report``): enable registers beside their
+         gates on the ungated tree, enable setup slack 346.9 to 415.1 ps at SS,
+         skew 66.8 ps; pass
    * - DR-8
      - A 65-byte frame needs 5 ring words in 9.6 cycles, which is 0.52 reads a cycle
        and more than the 0.5 first budgeted.
@@ -267,8 +267,12 @@ entry says so and names what will.
      - The scheduler keeps an order over the VCGs: the VCG searched most recently
        goes first, and a VCG with no eligible client goes last. A VCG cannot ask
        again until its pick is delivered, so the small VCGs still get their turn.
-     - test=short_frames,big=700,seed=1: 8.00 bytes a cycle; the same run reads
-       7.9163 on the previous scheduler
+     - * test=short_frames,big=700,seed=1: 8.00 bytes a cycle; the same run reads
+         7.9163 on the previous scheduler
+       * test=client_writes,seed=1: 64-byte frames on a VCG that owns every
+         timeslot while 176 CLIENT writes make the idle VCGs search and find
+         nothing; 8.00 bytes a cycle, and 7.95 with the last-place rule for a
+         fruitless search taken out
 
 Two limits of the design as built were found in the RTL after the review, and the
 specifications state them:

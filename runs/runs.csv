@@ -15,3 +15,14 @@ pd-route-fail-1,2026-12-25,route,22.7,0.0,10.1,0,1206,40584,
 pd-route-1,2026-12-25,route,18.0,0.0,10.1,0,0,40579,115168
 pd-final-1,2026-12-25,final,22.9,0.0,8.8,0,0,40579,115168
 signoff-1,2026-12-25,signoff,22.9,0.0,8.8,0,0,40579,115168
+grid-1,2026-12-26,ir,,,,,,,
+pd-final-2,2026-12-26,final,23.2,0.0,1.6,0,0,40694,103367
+signoff-check-2,2026-12-26,signoff --only,29.4,0.0,-17.1,0,0,40694,103344
+pd-final-3,2026-12-26,final,28.9,0.0,7.6,0,0,40738,104553
+signoff-check-3,2026-12-26,signoff --only,33.7,0.0,6.7,,,,
+pd-final-4,2026-12-26,final,33.2,0.0,14.6,0,0,40819,104543
+signoff-check-4,2026-12-26,signoff --only,37.9,0.0,13.9,,,,
+pd-final-5,2026-12-26,final,33.2,0.0,14.7,0,0,40818,104531
+signoff-check-5,2026-12-26,signoff --only,38.3,0.0,13.7,,,,
+pd-final-6,2026-12-26,final,30.7,0.0,14.6,0,0,40802,104539
+signoff-check-6,2026-12-26,signoff --only,35.0,0.0,13.1,,,,

@@ -110,17 +110,20 @@ M1     0.018     0.54      horizontal  rails along the rows
 M2     0.018     0.54      horizontal  rails along the rows
 M5     0.12      5.4       vertical    straps, also over the macros
 M6     0.288     5.4       horizontal  straps
-M7     0.544     10.8      vertical    straps
-M8     1.6       21.6      horizontal  straps and supply pins
-M9     1.6       21.6      vertical    straps and supply pins
+M7     0.544     5.4       vertical    straps
+M8     1.6       10.8      horizontal  straps and supply pins
+M9     1.6       10.8      vertical    straps and supply pins
 =====  ========  ========  ==========  ==========================
 
 The M5 straps cross the macros and reach their M4 supply pins by vias. The
 vias between M6 and M7 are cut at a 0.078 um pitch and those between M8 and M9
 at 0.114 um, because the default via arrays break the kit's spacing rules. The
 kit gives M8 and M9 no resistance, so the flow sets 8.4e-3 and 8.9e-3 ohm a
-square for them, or the drop analysis stops. The static drop has not been
-analysed yet.
+square for them, or the drop analysis stops. Sign-off takes them at 0.4 ohm a
+square, as M7, so the upper straps are dense. At twice these pitches on M7 to M9
+the ingress FIFOs at the west edge dropped 2.41% (run record "Power grid pitch
+against the static drop"). M8 and M9 carry no signals, and the M7 straps take
+about a tenth of its tracks.
 
 Scan
 ----
@@ -235,34 +238,23 @@ read clocks), that buffer is fed by a branch one or two levels up the tree.
 
 Insertion and skew include every register and macro clock pin. Skew is the
 latest late arrival less the earliest early arrival, so it carries the 5%
-derates. ``make clock-report CLOCK_DB=build/flow/6_final.odb`` reports them (run
-record "Routing and final layout of the RTL") and
-fails over 350 ps or 80 ps.
+derates. ``make clock-report CLOCK_DB=build/flow/6_final.odb`` reports them and
+fails over 350 ps or 80 ps. The figures below are those of run pd-final-6 (run
+record "Layout rebuilt on the current RTL").
 
 ==================  ==================  ==========  ==========
 Clock and corner    Insertion (ps)      Skew (ps)   Limit
 ==================  ==================  ==========  ==========
-clk_line, SS        219.1 to 288.0      68.9        350, 80
-clk_line, FF        150.1 to 195.1      45.0        350, 80
-clk_fab, SS         121.4 to 146.5      25.1        350, 80
-clk_fab, FF         76.5 to 92.9        16.5        350, 80
+clk_line, SS        225.1 to 291.9      66.8        350, 80
+clk_line, FF        149.6 to 198.2      48.6        350, 80
+clk_fab, SS         111.3 to 136.7      25.4        350, 80
+clk_fab, FF         69.7 to 86.9        17.2        350, 80
 ==================  ==================  ==========  ==========
 
-Each region's insertion and its gate at the slow corner:
-
-==========  ==================  ==========  ====================
-Region      Leaves (ps)         Gate CLK    Enable setup slack
-==========  ==================  ==========  ====================
-ingress     252.7 to 285.1      119.0       416.0 ps
-queue       257.5 to 277.1      92.8        395.4 ps
-encap       276.2 to 288.0      134.8       387.4 ps
-dist        275.6 to 284.1      129.9       420.7 ps
-ungated     265.5 to 275.8
-==========  ==================  ==========  ====================
-
-At the fast corner the enable slacks are 562.0 ps (queue) to 578.8 ps (dist).
-The gates cover 96% of the clk_line clock pins. The register clock pins'
-slew is at most 39.6 ps at SS.
+Each region's insertion, its gate and the gate's enable slack are given in
+section Trunk plan from the routed layout. At the fast corner the enable slacks
+are 539.1 ps (ingress) to 571.6 ps (dist). The gates cover 96% of the clk_line
+flops. The register clock pins' slew is at most 40.0 ps at SS.
 
 Checks
 ------
