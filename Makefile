@@ -66,6 +66,13 @@ picture: $(RESULTS_DIR)/3_place.odb flow/picture.tcl
 	    openroad -no_init -exit flow/picture.tcl > $(RESULTS_DIR)/picture.log 2>&1
 	convert $(RESULTS_DIR)/placed_full.png -resize 760x -colors 64 doc/images/placed.png
 
+# Routed layout picture for the README
+.PHONY: routed-picture
+routed-picture: $(RESULTS_DIR)/6_final.gds flow/picture.tcl
+	DEF=$(RESULTS_DIR)/6_final.def RESOLUTION=0.12 PICTURE=$(RESULTS_DIR)/routed_full.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/picture.tcl > $(RESULTS_DIR)/routed_picture.log 2>&1
+	convert $(RESULTS_DIR)/routed_full.png -resize 760x -colors 64 doc/images/routed.png
+
 # Four-state simulation after each reset
 .PHONY: xcheck
 xcheck:

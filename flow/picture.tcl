@@ -10,11 +10,16 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
 }
 read_def $::env(DEF)
 
-# Remove the grid's wires so that cells and macros show
+# Remove the grid's wires and supply pins so that cells and macros show
 foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} {
         foreach wire [$net getSWires] {
             odb::dbSWire_destroy $wire
+        }
+        foreach port [$net getBTerms] {
+            foreach pin [$port getBPins] {
+                odb::dbBPin_destroy $pin
+            }
         }
     }
 }
