@@ -26,3 +26,5 @@ pd-final-5,2026-12-26,final,33.2,0.0,14.7,0,0,40818,104531
 signoff-check-5,2026-12-26,signoff --only,38.3,0.0,13.7,,,,
 pd-final-6,2026-12-26,final,30.7,0.0,14.6,0,0,40802,104539
 signoff-check-6,2026-12-26,signoff --only,35.0,0.0,13.1,,,,
+signoff-2,2026-12-26,signoff,35.0,0.0,13.1,0,0,40802,104516
+power-map-1,2026-12-26,power map,,,,,,,
