@@ -156,8 +156,12 @@ entry says so and names what will.
      - * run rtl-flow-3: the placed-design check finds the keep-out between the
          first and second north pairs, with no cell, row or M1 to M4 supply shape
          in it
-       * first power map: not covered yet, the power analysis on the workload will
-         cover it
+       * run power-map-1 (``scripts/power_map.py`` on the workload power of run
+         signoff-2): not confirmed. The keep-out's 40 um window holds 2.57 mW,
+         21% of the hottest point (12.49 mW, by the VCG FIFO memory in the
+         south-east), and the hottest points without a macro lie beside the
+         west ingress FIFOs. The banks have not been re-placed; the site is
+         open
    * - DR-12
      - The first syncs after a reset have no prediction to match and would count as
        errors. A late sync contradicts a swap that has already been taken.

@@ -529,15 +529,25 @@ are the feed points in the drop analysis, as the chip grid will feed them.
 
 Static IR drop must stay within 2% of the supply on each rail (14 mV at 0.7 V), on
 VDD and on VSS alike. The analysis takes the workload's power for the cells and the
-specification's macro figures (79.2 mW in all, section Macros). The bank rows draw
-64 mW of this, which is why the strap pitch is finest over them. The fakeram views
-are typical only, so every figure that rests on them is an estimate.
+specification's macro figures on top of the macros' own Liberty power. The fakeram
+views are typical only, so every figure that rests on them is an estimate.
 
-The keep-out for the chip's process and thermal monitor is placed on the slice's
-hot spot. With banks on both sides, the gap between the first and second north
-pairs is the hottest point of the slice that holds no macro. The first power map
-confirms the site, and if it does not, the bank pairs are placed around the new
-site (section Regions). No power map or drop analysis has been run yet.
+On the routed layout the workload draws 213.4 mW at the typical corner, of which
+168.5 mW are in the macros and 13.1 mW in the clock network. Each ingress FIFO
+draws 8 mW through a macro 8.4 um wide, so the worst drop sits on their supply
+pins at the west edge: 1.44% on VDD and on VSS (run signoff-2). With the upper
+straps at twice their present pitch it was 2.41% (section Power grid).
+
+The keep-out for the chip's process and thermal monitor is to sit on the slice's
+hot spot. It was placed in the gap between the first and second north pairs, on
+the reasoning that banks on both sides make it the hottest point that holds no
+macro. The first power map does not confirm that (run power-map-1). With the
+macros' figures from the limits spread over their outlines, the gap's 40 um window
+holds 2.57 mW, a fifth of the hottest window (12.49 mW beside the VCG FIFO
+memory). The hottest points without a macro north-west of the centre lie beside
+the ingress FIFOs at the west edge (9.9 mW at x 30 um, y 115 um, and 8.2 mW at
+y 160 um). The macros' power views are typical only, so the map is an estimate,
+and the keep-out has not been moved yet.
 
 
 Sign-off
@@ -584,7 +594,6 @@ lengths on a calendar with VCGs of unequal size, and prints the bytes of client 
 frames (idle frames excluded) delivered per clk_line cycle after the pipeline has
 filled. The throughput requirement is 8 bytes a cycle.
 
-So far the flow has run through placement (run rtl-flow-3), the clock trees,
-repair at both corners, routing and the GDS (run pd-final-1), and the placed
-netlist has been proved equal to the RTL (run rtl-equiv-1). The first whole
-sign-off run is recorded in ``runs/``.
+The second whole sign-off run (run signoff-2, on the routed layout of run
+pd-final-6) passes every check in both modes at SS, TT and FF, and the project's
+scripts pass on the same layout. Both are recorded in ``runs/``.
