@@ -44,7 +44,7 @@ The number of VCGs is the top-level parameter NUM_VCG, 12 by default. It was set
 after the first synthesis (run record "First synthesis and the number of VCGs"),
 which gave 91,651 cells at 16 VCGs and 81,607 at 12. Both lie far above the 50,000
 first estimated, so NUM_VCG is 12, the lowest setting that the statement of work
-accepts. After the timing fixes the count at 12 is 84,968 cells (run rtl-flow-3).
+accepts. On the frozen RTL the count at 12 is 84,777 cells (run signoff-2).
 
 Settings from 12 to 16 work, with a FIFO of 8 words for each VCG. Settings from 17
 to 20 give each VCG a FIFO of 6 words, which the window model shows running dry for
