@@ -93,3 +93,9 @@ min = 7.99
 [[goal]]
 figure = "bench_map_latency_cycles"
 max = 8
+
+# Slice outline: 1.5:1 at 53% starting utilization of the scan-inserted
+# netlist's cells, taps and macros (38,985 um2), with a 1.08 um core margin
+[[goal]]
+figure = "die_area_um2"
+max = 75000
