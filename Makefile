@@ -131,8 +131,20 @@ gate-coverage: $(RESULTS_DIR)/3_place.odb scripts/gate_coverage.tcl
 	@mkdir -p $(SCAN_DIR)
 	$(call layout,scripts/gate_coverage.tcl) 2>&1 | tee $(SCAN_DIR)/gate_coverage.log
 
+# Power map of the final layout from sign-off's instance power, and the keep-out against its hot spot
+SIGNOFF_OUT ?= build/signoff/rosendale_gfp
+.PHONY: power-map
+power-map: $(RESULTS_DIR)/6_final.def scripts/power_map.py
+	python3 scripts/power_map.py --instances $(SIGNOFF_OUT)/power/instances.tsv --def $(RESULTS_DIR)/6_final.def \
+	    --limits signoff/rosendale_gfp.limits.toml --lef-dir $(PLATFORM_DIR)/lef 2>&1 | tee $(RESULTS_DIR)/power_map.log
+
+# Floorplan check on the final layout
+.PHONY: check-final-floorplan
+check-final-floorplan: $(RESULTS_DIR)/6_final.def
+	python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(RESULTS_DIR)/2_floorplan.def \
+	    --placed $(RESULTS_DIR)/6_final.def --report $(RESULTS_DIR)/floorplan_final.txt
+
 # Sign-off: the whole run on the final layout, then the project's own checks on it
-SIGNOFF_OUT = build/signoff/rosendale_gfp
 .PHONY: signoff
 signoff: $(RESULTS_DIR)/6_final.gds
 	status=0; \
@@ -141,4 +153,6 @@ signoff: $(RESULTS_DIR)/6_final.gds
 	$(MAKE) scan-shift SCAN_DB=$(RESULTS_DIR)/6_final.odb SCAN_DIR=build/scan_final || status=1; \
 	COVERAGE_DB=$(RESULTS_DIR)/6_final.odb $(MAKE) gate-coverage || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) power-map || status=1; \
+	$(MAKE) check-final-floorplan || status=1; \
 	exit $$status

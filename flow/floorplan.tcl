@@ -10,25 +10,47 @@ read_sdc constraints/func.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Size the core from the synthesized cell count
-set cells 0
+# Size the core from the netlist's own area
+# Every flop becomes its scan twin after the floorplan, and taps fill part of each row, so both are counted ahead.
+set db [ord::get_db]
+set cell_area 0.0
 set macro_area 0.0
+set scan_growth 0.0
+set flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    } else {
-        incr cells
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_([A-Z]+)$} [$master getName] -> edge size flavour]} {
+        set twin [$db findMaster SDF${edge}x${size}_ASAP7_75t_$flavour]
+        set scan_growth [expr {$scan_growth + double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu - $area}]
+        incr flops
     }
 }
-set core_area [expr {($cells * $::env(CELL_AREA_ESTIMATE) + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+set tap [$db findMaster $::env(TAP_CELL_NAME)]
+set tap_area [expr {double([$tap getWidth]) * [$tap getHeight] / $dbu / $dbu}]
 set row_height 0.270
 set site_width 0.054
-set core_height [expr {$row_height * round(sqrt($core_area / $::env(CORE_WIDTH_TO_HEIGHT)) / $row_height)}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+
+# Count the taps of the outline, which depends on the taps, so settle it in a few rounds
+set tap_total 0.0
+for {set round 0} {$round < 4} {incr round} {
+    set core_area [expr {($cell_area + $scan_growth + $macro_area + $tap_total) / $utilization}]
+    set core_height [expr {$row_height * round(sqrt($core_area / $::env(CORE_WIDTH_TO_HEIGHT)) / $row_height)}]
+    set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+    set rows [expr {round($core_height / $row_height)}]
+    set tap_total [expr {$rows * (2 + floor($core_width / $::env(TAP_DISTANCE) / 2.0)) * $tap_area}]
+}
 set margin $::env(CORE_MARGIN)
-puts [format "floorplan: %d cells at %.2f um2 and %.0f um2 of macros give a core of %.3f x %.3f um" \
-    $cells $::env(CELL_AREA_ESTIMATE) $macro_area $core_width $core_height]
+puts [format "floorplan: %.0f um2 of cells, %.0f um2 more for %d scan flops, %.0f um2 of taps and %.0f um2 of macros" \
+    $cell_area $scan_growth $flops $tap_total $macro_area]
+puts [format "floorplan: %.1f%% of a core of %.3f x %.3f um, die %.3f x %.3f um" $::env(CORE_UTILIZATION) \
+    $core_width $core_height [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
@@ -66,23 +88,26 @@ if {[llength $banks] != 16 || [llength $ingress_fifos] != 3 || [llength $vcg_fif
     || [llength $descriptors] != 1 || [llength $calendars] != 2} {
     error "floorplan: the netlist does not hold the planned 23 macros"
 }
+proc macro_size {name} {
+    global block dbu
+    set master [[$block findInst $name] getMaster]
+    list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+lassign [macro_size [lindex $banks 0]] bank_width bank_height
+lassign [macro_size [lindex $ingress_fifos 0]] fifo_width fifo_height
+lassign [macro_size [lindex $descriptors 0]] table_width table_height
+lassign [macro_size [lindex $calendars 0]] calendar_width calendar_height
 
-# Set the keep-out in the north bank row and the bank columns around it
-set bank_width 16.72
-set bank_height 84.0
-set north_bottom [expr {$core_top - $bank_height}]
-lassign $::env(KEEPOUT_X) keepout_left keepout_right
-set keepout_bottom [expr {round(($north_bottom + $::env(KEEPOUT_ROW_OFFSET)) * 1000) / 1000.0}]
-set keepout_top [expr {$keepout_bottom + $::env(KEEPOUT_HEIGHT)}]
-puts "floorplan: keep-out x $keepout_left to $keepout_right um, y $keepout_bottom to $keepout_top um"
-set pair_width [expr {2 * $bank_width + $::env(BANK_CHANNEL)}]
-set pair_left [list [expr {$keepout_left - $::env(KEEPOUT_HALO) - $pair_width}]]
-lappend pair_left [expr {$keepout_right + $::env(KEEPOUT_HALO)}]
-lappend pair_left [expr {[lindex $pair_left 1] + $pair_width + $::env(PAIR_GAP)}]
-lappend pair_left [expr {[lindex $pair_left 2] + $pair_width + $::env(PAIR_GAP)}]
-set rows_right [expr {[lindex $pair_left 3] + $pair_width}]
-if {$keepout_bottom < $north_bottom || $keepout_top > $core_top} {
-    error "floorplan: the keep-out must lie within the north bank row ($north_bottom to $core_top um)"
+# Set the keep-out north-west of the centre, with the fab-side logic west of it
+set gap $::env(FIFO_KEEPOUT_GAP)
+set keepout_left [expr {$site_width * round(($core_left + $::env(FAB_LOGIC_WIDTH) + $fifo_width + $gap) / $site_width)}]
+set keepout_right [expr {$keepout_left + $::env(KEEPOUT_SIZE)}]
+set keepout_top [expr {$row_height * round(($core_top - $::env(KEEPOUT_FROM_TOP) - $margin) / $row_height) + $margin}]
+set keepout_bottom [expr {$keepout_top - $::env(KEEPOUT_SIZE)}]
+set keepout_middle [expr {($keepout_bottom + $keepout_top) / 2}]
+puts [format "floorplan: keep-out x %.3f to %.3f um, y %.3f to %.3f um" $keepout_left $keepout_right $keepout_bottom $keepout_top]
+if {($keepout_left + $keepout_right) / 2 >= ($core_left + $core_right) / 2 || $keepout_middle <= $middle} {
+    error "floorplan: the keep-out must lie north-west of the centre"
 }
 
 # Place a macro, stepping it back into the core where the snap to its pin tracks pushed it out
@@ -96,42 +121,55 @@ proc place_inside {name x y orient} {
     }
 }
 
-# Place the banks in facing pairs
+# Gather the ingress FIFOs around the keep-out
+# They draw the most power for their size, so the slice's hot spot forms here, where the monitor sits. The west
+# FIFO's pins face the fab-side logic, the other two face the central channel and the queue's write side.
+set fifo_bottom [expr {$keepout_middle - $fifo_height / 2}]
+place_macro -macro_name [lindex $ingress_fifos 0] \
+    -location [list [expr {$keepout_left - $gap - $fifo_width}] $fifo_bottom] -orientation R0
+place_macro -macro_name [lindex $ingress_fifos 1] \
+    -location [list [expr {$keepout_right + $gap}] $fifo_bottom] -orientation MY
+place_macro -macro_name [lindex $ingress_fifos 2] \
+    -location [list [expr {($keepout_left + $keepout_right - $fifo_width) / 2}] \
+        [expr {$keepout_bottom - $gap - $fifo_height}]] -orientation MY
+
+# Place the banks in facing pairs, east of the FIFOs
 # Each pair mirrors about its channel so that both banks' pins face it, and the north row is flipped so that
 # every clock pin sits at the end nearest the central channel.
+set north_bottom [expr {$core_top - $bank_height}]
+set pair_width [expr {2 * $bank_width + $::env(BANK_CHANNEL)}]
+set rows_left [expr {$keepout_right + $gap + $fifo_width + $::env(FIFO_CHANNEL)}]
 foreach row {south north} first {0 8} bottom [list $core_bottom $north_bottom] orients {{MY R0} {R180 MX}} {
     for {set pair 0} {$pair < 4} {incr pair} {
-        set left [lindex $pair_left $pair]
+        set left [expr {$rows_left + $pair * ($pair_width + $::env(PAIR_GAP))}]
         place_inside [lindex $banks [expr {$first + 2 * $pair}]] $left $bottom [lindex $orients 0]
         place_inside [lindex $banks [expr {$first + 2 * $pair + 1}]] \
             [expr {$left + $bank_width + $::env(BANK_CHANNEL)}] $bottom [lindex $orients 1]
     }
 }
-
-# Stack the ingress FIFOs at the west edge, pins facing east
-set fifo_height 33.6
-set stack_bottom [expr {$middle - (3 * $fifo_height + 2 * $::env(MACRO_GAP)) / 2}]
-foreach name $ingress_fifos {
-    place_macro -macro_name $name -location [list [expr {$core_left + $::env(FIFO_INSET)}] $stack_bottom] -orientation MY
-    set stack_bottom [expr {$stack_bottom + $fifo_height + $::env(MACRO_GAP)}]
-}
+set rows_right [expr {$rows_left + 4 * $pair_width + 3 * $::env(PAIR_GAP)}]
 
 # Place the calendar banks against the east edge, clock pins at the middle
-set calendar_left [expr {$core_right - $bank_width}]
 # Leave a gap between them for clk_line's entry and root mux.
+set calendar_left [expr {$core_right - $calendar_width}]
 place_macro -macro_name [lindex $calendars 0] \
-    -location [list $calendar_left [expr {$middle - $::env(CLOCK_ENTRY_GAP) / 2.0 - 42.0}]] -orientation R0
+    -location [list $calendar_left [expr {$middle - $::env(CLOCK_ENTRY_GAP) / 2.0 - $calendar_height}]] -orientation R0
 place_macro -macro_name [lindex $calendars 1] \
     -location [list $calendar_left [expr {$middle + $::env(CLOCK_ENTRY_GAP) / 2.0}]] -orientation MX
 
-# Place the descriptor table east of the bank rows, and the VCG FIFO memory below it
+# Place the descriptor table east of the bank rows, and the VCG FIFO memory well below it
+# The VCG FIFO memory is the densest power east of the centre, so it stands apart from the table.
 set column_left [expr {$rows_right + $::env(EAST_GAP)}]
-if {$column_left + 8.36 + $::env(EAST_GAP) > $calendar_left} {
+if {$column_left + $table_width + $::env(EAST_GAP) > $calendar_left} {
     error "floorplan: no room east of the bank rows ([format %.1f $rows_right] um) for the descriptor column"
 }
-place_macro -macro_name [lindex $descriptors 0] -location [list $column_left [expr {$middle - 21.0}]] -orientation R0
-place_macro -macro_name [lindex $vcg_fifos 0] \
-    -location [list $column_left [expr {$middle - 21.0 - $::env(MACRO_GAP) - $fifo_height}]] -orientation MY
+set table_bottom [expr {$middle - $table_height / 2}]
+set vcg_fifo_bottom [expr {$table_bottom - $::env(VCG_FIFO_DROP) - $fifo_height}]
+if {$vcg_fifo_bottom < $core_bottom} {
+    error "floorplan: no room below the descriptor table for the VCG FIFO memory"
+}
+place_macro -macro_name [lindex $descriptors 0] -location [list $column_left $table_bottom] -orientation R0
+place_macro -macro_name [lindex $vcg_fifos 0] -location [list $column_left $vcg_fifo_bottom] -orientation MY
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -184,7 +222,9 @@ set south [concat [get_ports scan_*] [get_ports test_mode]]
 place_pin -pin_name clk_fab -layer $::env(PIN_LAYER_HORIZONTAL) -location [list 0 $middle] -force_to_die_boundary
 place_pin -pin_name clk_line -layer $::env(PIN_LAYER_HORIZONTAL) \
     -location [list [expr {$core_right + $margin}] $middle] -force_to_die_boundary
-set_io_pin_constraint -pin_names [lmap port $west { get_name $port }] -region left:*
+set west_low [expr {round($middle - $::env(WEST_PIN_BELOW_MIDDLE))}]
+set west_high [expr {round($keepout_top + $::env(WEST_PIN_ABOVE_KEEPOUT))}]
+set_io_pin_constraint -pin_names [lmap port $west { get_name $port }] -region left:$west_low-$west_high
 set_io_pin_constraint -pin_names [lmap port $east { get_name $port }] -region right:*
 set_io_pin_constraint -pin_names [lmap port $north { get_name $port }] -region top:*
 set_io_pin_constraint -pin_names [lmap port $south { get_name $port }] -region bottom:*
@@ -225,15 +265,17 @@ swap_scan_flops
 global_connect
 
 # Report the outline and utilization
-set cell_area 0.0
+set placed_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set planned [expr {100.0 * ($cells * $::env(CELL_AREA_ESTIMATE) + $macro_area) / ($core_width * $core_height)}]
-set actual [expr {100.0 * $cell_area / ($core_width * $core_height)}]
-puts [format "floorplan: core %.3f x %.3f um, planned utilization %.1f%%, now %.1f%% of cells, taps and macros" \
-    $core_width $core_height $planned $actual]
+set actual [expr {100.0 * $placed_area / ($core_width * $core_height)}]
+puts [format "floorplan: core %.3f x %.3f um, %.1f%% of cells, taps and macros (target %s%%)" \
+    $core_width $core_height $actual $::env(CORE_UTILIZATION)]
+if {abs($actual - $::env(CORE_UTILIZATION)) > $::env(UTILIZATION_TOLERANCE)} {
+    error "floorplan: utilization [format %.1f $actual]% is more than $::env(UTILIZATION_TOLERANCE) points off the target"
+}
 
 write_db $results/2_floorplan.odb
 write_def $results/2_floorplan.def

@@ -18,6 +18,7 @@ set_dont_use [concat $::env(CTS_TREE_BUFFERS) $::env(CTS_ROOT_BUFFER) $::env(CTS
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set strip [expr {round($::env(REGFILE_PIN_STRIP) * $dbu)}]
+set m5_spacing [expr {round(0.072 * $dbu)}]
 foreach inst [$block getInsts] {
     if {![string match fakeregfile* [[$inst getMaster] getName]]} {
         continue
@@ -29,8 +30,43 @@ foreach inst [$block getInsts] {
     } else {
         set edge [list [$box xMin] [$box yMin] [expr {[$box xMin] + $strip}] [$box yMax]]
     }
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] {*}$edge
-    puts "route: M5 kept off the pin edge of [$inst getName]"
+    # Leave the supply straps that cross the edge out of the obstruction, or each counts as a short
+    set pieces [list [list [lindex $edge 0] [lindex $edge 2]]]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach shape [$swire getWires] {
+                if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M5"
+                    || [$shape yMax] <= [lindex $edge 1] || [$shape yMin] >= [lindex $edge 3]} {
+                    continue
+                }
+                set strap_left [expr {[$shape xMin] - $m5_spacing}]
+                set strap_right [expr {[$shape xMax] + $m5_spacing}]
+                set kept {}
+                foreach piece $pieces {
+                    lassign $piece left right
+                    if {$strap_right <= $left || $strap_left >= $right} {
+                        lappend kept $piece
+                        continue
+                    }
+                    if {$strap_left > $left} {
+                        lappend kept [list $left $strap_left]
+                    }
+                    if {$strap_right < $right} {
+                        lappend kept [list $strap_right $right]
+                    }
+                }
+                set pieces $kept
+            }
+        }
+    }
+    foreach piece $pieces {
+        lassign $piece left right
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] $left [lindex $edge 1] $right [lindex $edge 3]
+    }
+    puts "route: M5 kept off the pin edge of [$inst getName] in [llength $pieces] pieces"
 }
 
 # Route globally

@@ -355,23 +355,32 @@ def check_floorplan(report, config, design, sizes):
     report.check(abs(ratio - float(config["CORE_WIDTH_TO_HEIGHT"])) < 0.01,
                  f"core width to height {ratio:.3f}, planned {config['CORE_WIDTH_TO_HEIGHT']}")
 
-    logic = [c for c in design.components.values() if not c[0].startswith(("TAPCELL", "fake"))]
-    macro_area = sum(sizes[m][0] * sizes[m][1] for m, p in design.components.values() if m.startswith("fake"))
     all_area = sum(sizes[m][0] * sizes[m][1] for m, p in design.components.values())
     target = float(config["CORE_UTILIZATION"])
-    planned = 100 * (len(logic) * float(config["CELL_AREA_ESTIMATE"]) + macro_area) / core_area
+    tolerance = float(config["UTILIZATION_TOLERANCE"])
     actual = 100 * all_area / core_area
-    report.check(abs(planned - target) < 1.0,
-                 f"utilization planned from {len(logic)} cells at {config['CELL_AREA_ESTIMATE']} um2: {planned:.1f}% (target {target:.0f}%)")
-    report.check(abs(actual - target) < 5.0,
-                 f"utilization of cells, taps and macros at the floorplan: {actual:.1f}% (target {target:.0f}% within 5)")
+    report.check(abs(actual - target) <= tolerance,
+                 f"utilization of cells, taps and macros at the floorplan: {actual:.1f}% (target {target:g}% within {tolerance:g})")
     return core
 
 
-def check_keepout(report, config, design, sizes, via_layers, core, stage):
-    left, right = (float(v) for v in config["KEEPOUT_X"].split())
-    bottom = round(core[3] - 84.0 + float(config["KEEPOUT_ROW_OFFSET"]), 3)
-    keepout = [left, bottom, right, bottom + float(config["KEEPOUT_HEIGHT"])]
+def find_keepout(report, config, design, core):
+    boxes = [box for kind, box in design.blockages if kind == "PLACEMENT"]
+    size = float(config["KEEPOUT_SIZE"])
+    if len(boxes) != 1:
+        report.check(False, f"floorplan: one placement blockage for the keep-out ({len(boxes)} found)")
+        return None
+    keepout = boxes[0]
+    report.check(all(abs(side - size) < 0.002 for side in (keepout[2] - keepout[0], keepout[3] - keepout[1])),
+                 f"floorplan: keep-out {keepout[2] - keepout[0]:g} x {keepout[3] - keepout[1]:g} um (planned {size:g} x {size:g})")
+    centre = ((keepout[0] + keepout[2]) / 2, (keepout[1] + keepout[3]) / 2)
+    middle = ((core[0] + core[2]) / 2, (core[1] + core[3]) / 2)
+    report.check(centre[0] < middle[0] and centre[1] > middle[1],
+                 f"floorplan: keep-out centre ({centre[0]:.1f}, {centre[1]:.1f}) north-west of the core's ({middle[0]:.1f}, {middle[1]:.1f})")
+    return keepout
+
+
+def check_keepout(report, config, design, sizes, via_layers, keepout, netlist, stage):
     report.note(f"{stage}: keep-out x {keepout[0]:g} to {keepout[2]:g} um, y {keepout[1]:g} to {keepout[3]:g} um")
 
     inside = [name for name, (master, place) in design.components.items()
@@ -400,16 +409,31 @@ def check_keepout(report, config, design, sizes, via_layers, core, stage):
     wanted = {"PLACEMENT", "M1", "M2", "M3", "M4"}
     report.check(wanted <= blocked, f"{stage}: placement and M1 to M4 blockages cover the keep-out ({', '.join(sorted(blocked)) or 'none'})")
 
-    banks = sorted((place[0], name) for name, (master, place) in design.components.items()
-                   if master == "fakeram_256x128" and place)
-    north = [(x, name) for x, name in banks if design.components[name][1][1] > (core[1] + core[3]) / 2]
-    west = [x for x, name in north if x + sizes["fakeram_256x128"][0] <= keepout[0]]
-    east = [x for x, name in north if x >= keepout[2]]
-    report.check(len(west) == 2 and len(east) == 6,
-                 f"{stage}: keep-out between the first and second north bank pairs ({len(west)} banks west, {len(east)} east)")
+    # The ingress FIFOs stand west, east and south of the keep-out, each at the planned gap from its edge
+    if netlist is None:
+        return
+    memo = {}
+    gap = float(config["FIFO_KEEPOUT_GAP"]) + 0.1
+    sides = []
+    for name, (master, place) in sorted(design.components.items()):
+        if master != "fakeregfile_128x64" or not place:
+            continue
+        if netlist.clock_port(netlist.net_of.get((name, "wclk")), memo) != "clk_fab":
+            continue
+        box = component_box(sizes, master, place)
+        if abs(box[2] - keepout[0]) <= gap and box[1] < keepout[3] and keepout[1] < box[3]:
+            sides.append("west")
+        elif abs(box[0] - keepout[2]) <= gap and box[1] < keepout[3] and keepout[1] < box[3]:
+            sides.append("east")
+        elif abs(box[3] - keepout[1]) <= gap and box[0] < keepout[2] and keepout[0] < box[2]:
+            sides.append("south")
+        else:
+            sides.append(f"{name} apart")
+    report.check(sorted(sides) == ["east", "south", "west"],
+                 f"{stage}: ingress FIFOs beside the keep-out ({', '.join(sorted(sides)) or 'none'})")
 
 
-def check_macros(report, design, netlist, sizes, core, stage):
+def check_macros(report, design, netlist, sizes, core, keepout, stage):
     memo = {}
     tolerance = 0.05
     banks = [(place[0], name, place) for name, (master, place) in design.components.items()
@@ -444,17 +468,18 @@ def check_macros(report, design, netlist, sizes, core, stage):
             continue
         if master == "fakeregfile_128x64":
             clock = netlist.clock_port(netlist.net_of.get((name, "wclk")), memo)
-            role, want = ("ingress FIFO", "FN") if clock == "clk_fab" else ("VCG FIFO", "FN")
+            if clock != "clk_fab":
+                role, want = "VCG FIFO", "FN"
+            elif component_box(sizes, master, place)[2] <= keepout[0] + 0.01:
+                role, want = "west ingress FIFO", "N"
+            else:
+                role, want = "ingress FIFO", "FN"
         elif master == "fakeram_256x64":
             role, want = "calendar bank", ("N", "FS")
         else:
             role, want = "descriptor table", "N"
         wants = want if isinstance(want, tuple) else (want,)
         report.check(place[2] in wants, f"{stage}: {role} {name} is {place[2]}, planned {'/'.join(wants)}")
-    fifos = [p[0] for n, (m, p) in design.components.items()
-             if m == "fakeregfile_128x64" and p and netlist.clock_port(netlist.net_of.get((n, "wclk")), memo) == "clk_fab"]
-    report.check(len(fifos) == 3 and max(fifos) < core[0] + 0.2 * (core[2] - core[0]),
-                 f"{stage}: three ingress FIFOs near the west edge")
     calendars = [p for n, (m, p) in design.components.items() if m == "fakeram_256x64" and p]
     report.check(len(calendars) == 2 and all(abs(p[0] + 16.72 - core[2]) < tolerance for p in calendars),
                  f"{stage}: both calendar banks against the east edge")
@@ -581,7 +606,11 @@ def main():
     print(f"reading {args.floorplan}", flush=True)
     floorplan = Def(args.floorplan)
     core = check_floorplan(report, config, floorplan, sizes)
-    check_keepout(report, config, floorplan, sizes, via_layers, core, "floorplan")
+    keepout = find_keepout(report, config, floorplan, core)
+    if keepout is None:
+        report.close()
+        return 1
+    check_keepout(report, config, floorplan, sizes, via_layers, keepout, None, "floorplan")
 
     print(f"reading {args.placed}", flush=True)
     placed = Def(args.placed)
@@ -590,8 +619,8 @@ def main():
     report.check(not unknown, "placed: every cell has a LEF view" + (f" ({unknown[:3]})" if unknown else ""))
     unplaced = [n for n, (m, p) in placed.components.items() if p is None]
     report.check(not unplaced, f"placed: every cell is placed ({len(unplaced)} not)")
-    check_keepout(report, config, placed, sizes, via_layers, core, "placed")
-    check_macros(report, placed, netlist, sizes, core, "placed")
+    check_keepout(report, config, placed, sizes, via_layers, keepout, netlist, "placed")
+    check_macros(report, placed, netlist, sizes, core, keepout, "placed")
     check_pins(report, placed, "placed")
     check_layers(report, config, placed, "placed")
     check_chains(report, config, placed, netlist, "placed")

@@ -2,75 +2,94 @@ Floorplan
 =========
 
 The block is one flat rectangle at 1.5:1, with the 16 queue banks in two rows
-along the north and south edges, the ingress FIFOs at the west edge, the
-distributor's calendar banks at the east edge and logic in the channels
-between them. Data enters at the west, crosses the queue and leaves at the
-east, next to the SONET mapper. The floorplan is built by
-``flow/floorplan.tcl``, which finds every macro, port and clock cell by query,
-so it follows the netlist when the RTL changes. ``make floorplan`` rebuilds it
-and ``make check-floorplan`` holds the placed design to it.
+along the north and south edges, the ingress FIFOs gathered around the
+monitor's keep-out north-west of the centre, the distributor's calendar banks
+at the east edge and logic in the channels between them. Data enters at the
+west, crosses the queue and leaves at the east, next to the SONET mapper. The
+floorplan is built by ``flow/floorplan.tcl``, which finds every macro, port
+and clock cell by query, so it follows the netlist when the RTL changes.
+``make floorplan`` rebuilds it and ``make check-floorplan`` holds the placed
+design to it.
 
 Outline
 -------
 
-The outline is derived from the synthesized cell count each time the
-floorplan is built. Each standard cell is counted at 0.2 um2, which leaves
-room for the growth from the scan swap and for about five hold buffers on each
-SRAM input, and the macros are counted at their own area.
+The outline is derived from the synthesized netlist's own area each time the
+floorplan is built, at 53% starting utilization and 1.5:1. The script adds up
 
-The figures are those of run rtl-flow-3 (NUM_VCG = 12).
+- the area of every cell of the netlist,
+- the growth of each flop into its scan twin, which is swapped in right after
+  the floorplan (SDFHx1 is larger than DFFHQNx1),
+- the taps and end caps, estimated from the rows and the tap distance,
+- the macros at their own area,
+
+and sizes the core so that this sum fills 53% of it. The core height is
+rounded to whole rows (0.27 um) and the width to whole sites (0.054 um), and
+the die adds the 1.08 um margin on each side. After the macros, taps and scan
+flops are in, the script measures the real utilization and stops if it lies
+more than 1 point from 53%. The estimate counts one tap a row for each
+50 um and two end caps a row, so it misses the end caps where macros cut the
+rows, and the real start is a little above 53%.
+
+The figures are those of run fp-1 (NUM_VCG = 12, the netlist of run
+pd-final-6).
 
 =======================================  ======================
 Figure                                   Value
 =======================================  ======================
-Standard cells after synthesis           84,945
-Cell area at 0.2 um2 a cell              16,989 um2
+Standard cells after synthesis           84,777 (12,003 um2)
+Growth of 17,450 flops into scan flops   1,272 um2
+Taps and end caps, estimated             191 um2
 Macro area (23 macros)                   25,351 um2
-Core area at 53% utilization             79,887 um2
-Core, width by height                    346.032 x 230.850 um
-Die, with 1.08 um margin                 348.192 x 233.010 um
-Utilization of real cells, floorplan     48.8%
-Utilization of real cells, placed        49.9%
+Core area at 53%                         73,240 um2
+Core, width by height                    331.614 x 220.860 um
+Die, with 1.08 um margin                 333.774 x 223.020 um (74,438 um2)
+Utilization at the floorplan, measured   53.2%
 =======================================  ======================
 
-The core height is rounded to whole rows (0.27 um) and the width to whole
-sites (0.054 um). The real cells are smaller than the estimate, so the
-utilization at the floorplan is 48.8%, and it rises as timing and hold repair
-add cells. The cell count is about 1.7 times the first estimate of 50,000, so
-the core is larger than the 316 x 211 um first planned.
+The die must stay within 75,000 um2, the slice's share of the four-slice
+tiling. Timing and hold repair add cells after the floorplan, so the
+utilization rises to about 55% after routing.
 
 Regions
 -------
 
-==========================  ================================  =======================================================
-Region                      Place (um)                        Contents
-==========================  ================================  =======================================================
-South bank row              x 47.6 to 266.3, y 1.1 to 85.1    banks 0 to 7 in four facing pairs (MY, R0)
-North bank row              x 47.6 to 266.3, y 147.9 to top   banks 8 to 15 in four facing pairs (R180, MX)
-Pair channels               12 um inside each pair            bank address, write and read registers, hold buffers
-Central channel             y 85.1 to 147.9                   write and read buses, scheduler, clock trunk
-Keep-out                    x 95 to 120, y 170.93 to 195.93   process and thermal monitor, no cells, rows or M1 to M4
-West edge                   x 13.1 to 21.4, mid-height        three ingress FIFOs (MY), fabric logic west of them
-Descriptor column           x 271.3 to 279.7                  descriptor table (R0), VCG FIFO memory below it (MY)
-East edge                   x 330.4 to 347.1                  calendar banks, R0 below and MX above the middle
-==========================  ================================  =======================================================
+The places are those of run fp-1 and move with the outline.
+
+==========================  ==================================  =======================================================
+Region                      Place (um)                          Contents
+==========================  ==================================  =======================================================
+Ingress corner              x 13.1 to 55.8, y 107.8 to 171.2    three ingress FIFOs west (R0), east (MY) and south (MY)
+                                                                of the keep-out, fabric logic west and south of them
+Keep-out                    x 21.9 to 46.9, y 141.9 to 166.9    process and thermal monitor, no cells, rows or M1 to M4
+South bank row              x 65.8 to 259.5, y 1.1 to 85.1      banks 0 to 7 in four facing pairs (MY, R0)
+North bank row              x 65.8 to 259.5, y 137.9 to top     banks 8 to 15 in four facing pairs (R180, MX)
+Pair channels               12 um inside each pair              bank address, write and read registers, hold buffers
+Central channel             y 85.1 to 137.9                     write and read buses, scheduler, clock trunk
+Descriptor column           x 264.5 to 272.9                    descriptor table (R0) at mid-height, VCG FIFO memory
+                                                                (MY) 40 um below it
+East edge                   x 316.0 to 332.7                    calendar banks, R0 below and MX above the middle
+==========================  ==================================  =======================================================
 
 Every macro has its pins on M4 along its left edge, with the clock pin at the
 top end. The orientations follow from that. In each pair the west bank is
 mirrored, so that both banks' pins face the shared 12 um channel. The north
 row is flipped upside down, so that every bank's clock pin sits at the end
-nearest the central channel, where the clock trunk runs. The ingress FIFOs are
-mirrored so that their pins face east, towards the line side of the ingress.
-The calendar banks face west, and the upper one is flipped so that both clock
-pins sit at the middle of the east edge, next to the clk_line pin.
+nearest the central channel, where the clock trunk runs. The west ingress
+FIFO faces west, towards the fabric logic and pins, and the east and south
+ones are mirrored to face east, towards the line side of the ingress and the
+queue's write bus, because no pin may face the keep-out. The calendar banks
+face west, and the upper one is flipped so that both clock pins sit at the
+middle of the east edge, next to the clk_line pin.
 
-The banks are placed around the keep-out. The first north pair ends 2 um west
-of it and the second starts 2 um east of it, and the other pairs follow 4 um
-apart. The south row takes the same columns, so the pair channels line up
-across the central channel. The keep-out sits 23 um above the lower edge of the
-north row, where the plan placed it. If the power map moves the hot spot, you
-change ``KEEPOUT_X`` and ``KEEPOUT_ROW_OFFSET`` in ``flow/config.mk`` and the
-bank pairs are placed around the new site.
+The keep-out's west edge lies 12 um of fabric logic and one FIFO width from
+the core's west edge, and its top 55 um below the core's top. The west and
+east FIFOs stand 0.5 um from its sides, centred on it, and the south FIFO
+0.5 um below it. The bank rows start 10 um east of the east FIFO, which leaves
+a channel for that FIFO's pins and hold buffers, and the four pairs follow
+4 um apart with no gap. The descriptor table stands 5 um east of the bank
+rows at mid-height, and the VCG FIFO memory 40 um below it, so that the two
+do not share one hot window (section Hot spot and keep-out).
 
 The rows are cut one row beyond the keep-out at its top and bottom. A rail
 left on the keep-out's edge would have no via to the straps, because the vias
@@ -81,6 +100,44 @@ clk_line root mux is fixed in that gap, next to the pin, and the clk_fab root
 mux is fixed next to its pin at the middle of the west edge. This keeps the
 tree builder from buffering the wire between the pin and the mux.
 
+Hot spot and keep-out
+---------------------
+
+The monitor must sit on the slice's hot spot, north-west of the centre. The
+macros draw most of the power, and the four register files draw the most for
+their size (8 to 9 mW each through 8.36 x 33.6 um, against 7.5 mW through
+16.72 x 84 um for a bank). Three of them are the ingress FIFOs, so the
+floorplan gathers those three, with the fabric logic that writes them, around
+the keep-out, where together they make the hot spot. The fourth, the VCG FIFO
+memory, stands apart from the descriptor table and from the other FIFOs.
+
+The power map (``scripts/power_map.py``, run by ``make power-map`` on the
+final layout) finds the hot spot as follows:
+
+- each instance's power is the workload's at the typical corner, from the
+  instance table that sign-off's power check writes, and each macro gets its
+  figure from the limits on top of its own Liberty power;
+- a macro's power is spread over its outline in proportion to area, and a
+  cell's sits at its origin, on a 5 um grid over the routed DEF;
+- the power in a 40 um square window, the keep-out with 7.5 um around it, is
+  summed around every grid point, and the hottest point is the centre of the
+  hottest window.
+
+The keep-out is on the hot spot when the hottest point lies inside the
+keep-out (within 12.5 um of its centre in x and in y) and the keep-out's
+centre lies north-west of the die's centre. ``make power-map`` fails
+otherwise. It also prints the next hottest point more than one window away,
+and, for information, where the hottest point lies with windows of 60, 80 and
+100 um. The macros' power views are typical only and their figures come from
+the limits, so the map is an estimate. Most of the cluster's power is the
+three FIFOs' own, so the result holds while their power stays in proportion
+to the VCG FIFO memory's, which has the same view.
+
+The routed layout of run pd-final-6, with the keep-out between the first two
+north bank pairs, fails the rule: its hottest point lies over the VCG FIFO
+memory (12.42 mW at x 260 um, y 70 um), and the keep-out's window holds
+2.45 mW (run power-map-2).
+
 Pins
 ----
 
@@ -88,7 +145,8 @@ Pins
 Edge         Ports                                                           Layer
 ===========  ==============================================================  ======
 West         ``s_axis_*``, ``fab_credit_*``, ``rst_fab_n``, ``clk_fab`` at    M4
-             mid-edge
+             mid-edge, from 30 um below the middle to 20 um above the
+             keep-out
 East         ``map_*``, ``rst_line_n``, ``clk_line`` at mid-edge              M4
 North        ``cfg_*``, ``clk_cfg``, ``rst_cfg_n``                           M5
 South        ``scan_in[*]``, ``scan_out[*]``, ``scan_clk``, ``scan_en``,     M5
@@ -261,10 +319,14 @@ Checks
 
 ``make check-floorplan`` reads the floorplan and placed DEF files and the
 settings in ``flow/config.mk``, prints each check as it goes and fails on any
-miss. It checks the width-to-height ratio, the utilization (planned and real),
-the keep-out (no cell, row or M1 to M4 supply shape, blockages on M1 to M4,
-between the first two north pairs), every macro's orientation and edge, every
-signal pin's edge and layer, the clock pins at mid-edge, the supply pins on M8
-and M9, the routing layers, and the chains (one domain each, every scan flop
-on a chain, no chain ending on a synchronizer's first stage, outputs gated and
-enables from ``scan_en``).
+miss. It checks the width-to-height ratio, the utilization of cells, taps and
+macros at the floorplan (53% within 1 point), the keep-out (25 x 25 um,
+north-west of the centre, no cell, row or M1 to M4 supply shape, blockages on
+M1 to M4, the three ingress FIFOs beside its west, east and south sides),
+every macro's orientation and edge, every signal pin's edge and layer, the
+clock pins at mid-edge, the supply pins on M8 and M9, the routing layers, and
+the chains (one domain each, every scan flop on a chain, no chain ending on a
+synchronizer's first stage, outputs gated and enables from ``scan_en``).
+``make signoff`` runs the same check on the final layout. On the floorplan of
+run pd-final-6 it fails (48.9% utilization, the FIFOs apart from the
+keep-out).
