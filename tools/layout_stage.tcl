@@ -2,7 +2,8 @@
 
 # Judge each stage by what it must reach by then. Timing is reported, not required, before the tree is
 # routed, and the reset synchronizers' first stages are timed by set_max_delay alone, which the timed
-# check does not count, so flow/place.tcl checks endpoints itself.
+# check does not count, so flow/place.tcl checks endpoints itself. The timing model leaves out the exceptions that end
+# on a clock (LPN-0006), which only makes its arcs tighter, so that message is let past there.
 switch [file rootname [file tail $::env(LAYOUT_SCRIPT)]] {
     floorplan { check_run power_grid }
     place { check_run {placement power_grid} }
@@ -12,5 +13,8 @@ switch [file rootname [file tail $::env(LAYOUT_SCRIPT)]] {
     route { check_run {placement power_grid clocked routed route_violations antennas} }
     final { check_run {placement power_grid clocked routed} }
     clock_report { check_run clocked }
+    views_corner { check_run {placement power_grid clocked routed} }
+    timing_model { check_run -allow LPN-0006 {placement power_grid clocked routed} }
+    check_sdc { check_run clocked }
 }
 source $::env(LAYOUT_SCRIPT)
