@@ -105,10 +105,16 @@ clock-report: $(CLOCK_DB) scripts/clock_report.tcl flow/corners.tcl
 	done; \
 	exit $$status
 
+# Pin table of the routed layout for the integration guide
+PIN_DEF ?= $(RESULTS_DIR)/6_final.def
+.PHONY: pin-table
+pin-table: scripts/pin_table.py
+	python3 scripts/pin_table.py --def $(PIN_DEF) --out doc/generated/pins.rst
+
 # Documents build without warnings
 .PHONY: docs
 docs:
-	cd doc && for document in plan interface design_review; do \
+	cd doc && for document in plan interface design_review integration; do \
 	    python3 -m docutils --report=2 --halt=2 $$document.rst /dev/null || exit 1; \
 	done
 	python3 -m docutils --report=2 --halt=2 README.rst /dev/null
@@ -148,7 +154,8 @@ check-final-floorplan: $(RESULTS_DIR)/6_final.def
 .PHONY: signoff
 signoff: $(RESULTS_DIR)/6_final.gds
 	status=0; \
-	signoff run signoff/rosendale_gfp.toml -D results=$(RESULTS_DIR) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) views || status=1; \
+	signoff run signoff/rosendale_gfp.toml -D results=$(RESULTS_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(RESULTS_DIR)/6_final.odb || status=1; \
 	$(MAKE) scan-shift SCAN_DB=$(RESULTS_DIR)/6_final.odb SCAN_DIR=build/scan_final || status=1; \
 	COVERAGE_DB=$(RESULTS_DIR)/6_final.odb $(MAKE) gate-coverage || status=1; \
@@ -156,3 +163,33 @@ signoff: $(RESULTS_DIR)/6_final.gds
 	$(MAKE) power-map || status=1; \
 	$(MAKE) check-final-floorplan || status=1; \
 	exit $$status
+
+# Hand-off views of the final layout: GDS, abstract, netlists, and SPEF, constraints and timing model at each corner.
+# Each corner runs in a session of its own, since a fast view written beside the slow corner takes its delays. The
+# corners' run-time macro views go to the views' logs, away from the flow's results.
+VIEWS_DIR ?= $(RESULTS_DIR)/views
+VIEW_CORNERS = slow:SS typical:TT fast:FF
+VIEW_SCRIPTS = flow/views.tcl flow/views_corner.tcl flow/timing_model.tcl scripts/check_abstract.tcl scripts/check_sdc.tcl \
+    flow/corners.tcl constraints/func.sdc constraints/shift.sdc
+.PHONY: views
+views: $(VIEW_SCRIPTS)
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)/logs
+	cp $(RESULTS_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN_NAME).gds
+	@echo "views: copied $(RESULTS_DIR)/6_final.gds to $(VIEWS_DIR)/$(DESIGN_NAME).gds"
+	VIEWS_SOURCE=$(RESULTS_DIR) VIEWS_DIR=$(VIEWS_DIR) $(call layout_pinned,flow/views.tcl) 2>&1 \
+	    | tee $(VIEWS_DIR)/logs/views.log
+	VIEWS_SOURCE=$(RESULTS_DIR) VIEWS_DIR=$(VIEWS_DIR) $(call layout_pinned,scripts/check_abstract.tcl) 2>&1 \
+	    | tee $(VIEWS_DIR)/logs/check_abstract.log
+	for corner in $(VIEW_CORNERS); do \
+	    process=$${corner#*:}; \
+	    export CORNERS=$${corner%:*} CORNER_PROCESSES=$$process VIEWS_SOURCE=$(RESULTS_DIR) VIEWS_DIR=$(VIEWS_DIR) \
+	        RESULTS_DIR=$(VIEWS_DIR)/logs; \
+	    $(call layout_pinned,flow/views_corner.tcl) 2>&1 | tee $(VIEWS_DIR)/logs/views_$$process.log || exit 1; \
+	    $(call layout_pinned,scripts/check_sdc.tcl) 2>&1 | tee $(VIEWS_DIR)/logs/check_sdc_$$process.log || exit 1; \
+	    if sed -n '/^sdc check: reading/,/^sdc check: read /p' $(VIEWS_DIR)/logs/check_sdc_$$process.log | grep WARNING; then \
+	        echo "views: the stand-alone constraints at $$process raise warnings"; exit 1; \
+	    fi; \
+	    $(call layout_pinned,flow/timing_model.tcl) 2>&1 | tee $(VIEWS_DIR)/logs/timing_model_$$process.log || exit 1; \
+	done
+	@echo "views: wrote" $(VIEWS_DIR)/*.*
