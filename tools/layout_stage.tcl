@@ -13,6 +13,7 @@ switch [file rootname [file tail $::env(LAYOUT_SCRIPT)]] {
     route { check_run {placement power_grid clocked routed route_violations antennas} }
     final { check_run {placement power_grid clocked routed} }
     clock_report { check_run clocked }
+    trunk_plan { check_run clocked }
     views_corner { check_run {placement power_grid clocked routed} }
     timing_model { check_run -allow LPN-0006 {placement power_grid clocked routed} }
     check_sdc { check_run clocked }
