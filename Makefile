@@ -105,6 +105,31 @@ clock-report: $(CLOCK_DB) scripts/clock_report.tcl flow/corners.tcl
 	done; \
 	exit $$status
 
+# Trunk plan of the routed database with its extracted parasitics, one corner and one mode a run
+# CLOCK_DB given on the command line or in the environment names the database; otherwise the plan reads the final
+# one, not the tree's that clock-report takes. The database is no prerequisite, so that a plan never rebuilds the
+# layout it reads, and the copies of the macros' views go to TRUNK_DIR, so the layout's folder is only read.
+.PHONY: trunk-plan
+TRUNK_DB = $(if $(filter file,$(origin CLOCK_DB)),$(RESULTS_DIR)/6_final.odb,$(CLOCK_DB))
+TRUNK_SPEF ?= $(basename $(TRUNK_DB)).spef
+TRUNK_DIR ?= $(RESULTS_DIR)/trunk_plan
+TRUNK_CORNERS = slow:SS fast:FF
+trunk-plan: scripts/trunk_plan.tcl scripts/trunk_plan.py flow/corners.tcl
+	@mkdir -p $(TRUNK_DIR)
+	rm -f $(TRUNK_DIR)/trunk_plan_*.tsv
+	status=0; \
+	for mode in func shift; do \
+	    for corner in $(TRUNK_CORNERS); do \
+	        CLOCK_MODE=$$mode CORNERS=$${corner%:*} CORNER_PROCESSES=$${corner#*:} CLOCK_DB=$(TRUNK_DB) \
+	            CLOCK_SPEF=$(TRUNK_SPEF) TRUNK_DIR=$(TRUNK_DIR) RESULTS_DIR=$(TRUNK_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	            $(call layout_pinned,scripts/trunk_plan.tcl) 2>&1 | tee $(TRUNK_DIR)/trunk_plan_$${mode}_$${corner%:*}.log \
+	            || status=1; \
+	    done; \
+	done; \
+	python3 scripts/trunk_plan.py --folder $(TRUNK_DIR) --corners "$(TRUNK_CORNERS)" --database $(TRUNK_DB) \
+	    --spef $(TRUNK_SPEF) --insertion-limit $(CLOCK_INSERTION_LIMIT) --skew-limit $(CLOCK_SKEW_LIMIT) || status=1; \
+	exit $$status
+
 # Pin table of the routed layout for the integration guide
 PIN_DEF ?= $(RESULTS_DIR)/6_final.def
 .PHONY: pin-table
@@ -157,6 +182,7 @@ signoff: $(RESULTS_DIR)/6_final.gds
 	$(MAKE) views || status=1; \
 	signoff run signoff/rosendale_gfp.toml -D results=$(RESULTS_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(RESULTS_DIR)/6_final.odb || status=1; \
+	$(MAKE) trunk-plan || status=1; \
 	$(MAKE) scan-shift SCAN_DB=$(RESULTS_DIR)/6_final.odb SCAN_DIR=build/scan_final || status=1; \
 	COVERAGE_DB=$(RESULTS_DIR)/6_final.odb $(MAKE) gate-coverage || status=1; \
 	$(MAKE) xcheck || status=1; \

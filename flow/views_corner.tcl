@@ -54,8 +54,8 @@ close $record
 # register's late arrival for input setup and output hold, and its early one for input hold and output setup. The
 # files give those two arrivals of this corner as numbers, added to an input delay and taken off an output delay.
 # Output paths then time a few ps worse than under the flow's files, because a number shares no clock path with the
-# launching register, so no pessimism is removed. Port lists named by variable are written out, and the source line
-# of the signoff helper is dropped.
+# launching register, so no pessimism is removed. Port lists named by variable are written out, and the line that
+# sources the sign-off command's SDC procedures is dropped.
 set written {}
 foreach mode {func shift} label {functional "scan shift"} scene [list $corner shift_$corner] {
     set_mode $mode
