@@ -79,7 +79,9 @@
       "+test=mixed +seed=2",
       "+test=flush +seed=1",
       "+test=short_frames +big=700 +seed=1",
-      "+test=client_writes +seed=1"
+      "+test=client_writes +seed=1",
+      "+test=abort_tail +seed=1",
+      "+test=client_moves +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -397,14 +397,33 @@ credits freed one at a time may come back in one event. The order in which event
 come back, between clients and within one client, is free. Each credit comes back
 once. A test should compare sums per client.
 
+In an otherwise idle block, credits come back within a fixed time. Take a frame of
+one beat (1 to 16 bytes) whose client's VCG owns every timeslot. The event that
+completes the return of its word credit and its descriptor credit is sampled 22 to
+24 clk_fab cycles after the clk_fab edge that takes the beat on s_axis. Under load,
+events also wait for other clients' events and for the VCG's share of the line, and
+no bound is given.
+
 Line rate with 1,536-byte frames from one client alone on the whole line needs the
-credit loop to close in time. If d_pb is the packet buffer's time from
-fab_credit_valid to the clk_fab edge on which the block takes the beat that the
-credit allows, and T_pick is the block's time from the descriptor write to the
-start of the frame, then d_pb + T_pick must be at most 40.9 clk_line cycles
-(32.9 ns). The design specification derives this in section Credit loop. T_pick
-has not been measured. At the 12 cycles that the derivation assumes, d_pb may be
-up to about 29 clk_line cycles (23 ns, 18 clk_fab cycles).
+credit loop to close in time. Let d_pb be the packet buffer's time from the clk_fab
+edge that launches fab_credit_valid to the clk_fab edge on which the block takes the
+beat that the credit allows. Line rate (8.00 bytes of client GFP frames per clk_line
+cycle) holds for d_pb up to 20 clk_fab cycles (25.6 ns) and is lost from 21 cycles
+on. The design specification derives the loop in section Credit loop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Figure
+     - Min
+     - Max
+   * - credit return of a one-beat frame, idle block, clk_fab cycles
+     - 22
+     - 24
+   * - d_pb for line rate, one client with 1,536-byte frames, clk_fab cycles
+     -
+     - 20
 
 At any time, and for each client, the word credits that the packet buffer holds,
 plus the beats it has sent whose credits have not come back, never exceed 128. When
@@ -517,6 +536,16 @@ A client's frames go out in the order they arrived. The VCG, enable and weight a
 read when one of the client's frames is picked. A frame that is picked or in
 progress finishes on the VCG it was picked for. A client with a VCG number of
 NUM_VCG or more is never picked.
+
+A CLIENT write takes effect at one boundary in the client's sequence of frames, at
+a point after cfg_req rises and before cfg_ack rises. The client's frames that the
+scheduler picked before that point use the old VCG, enable and weight, and all later
+frames use the new ones. A frame is picked only after its last beat has been taken
+on s_axis and after the frame ahead of it on the same VCG has started, because each
+VCG holds at most one picked frame that has not started. A frame whose last beat is
+taken after cfg_ack has risen therefore always uses the new settings, while a frame
+that was already waiting when cfg_req rose can go either way. The two never mix in
+one client's frames: once one of them has used the new settings, all later ones do.
 
 
 Mapper interface

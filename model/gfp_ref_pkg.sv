@@ -463,6 +463,7 @@ package gfp_ref_pkg;
     Scrambler descrambler;
     realtime frame_time;
     longint frame_index;
+    longint previous_frame;
     int window_pending;
     longint stream_bytes;
     longint client_frames;
@@ -484,6 +485,7 @@ package gfp_ref_pkg;
     function void restart(bit strict, bit clear_scrambler);
       state = RX_START;
       this.strict = strict;
+      previous_frame = -1;
       header_count = 0;
       area.delete();
       hunt_window.delete();
@@ -618,6 +620,7 @@ package gfp_ref_pkg;
       for (int i = 8; i < area.size(); i++) payload.push_back(area[i]);
       client_frames++;
       if (good) owner.deliver(vcg, area[4], payload, frame_time, now, frame_index);
+      previous_frame = frame_index;
       area.delete();
       header_count = 0;
       state = RX_HEADER;
@@ -630,10 +633,16 @@ package gfp_ref_pkg;
     VcgReceiver receiver[];
     Calendar calendars[$];
     ClientFrame owed[NUM_CLIENTS][$];
-    realtime config_start[NUM_CLIENTS][$];
-    realtime config_end[NUM_CLIENTS][$];
+    realtime config_request[NUM_CLIENTS][$];
+    realtime config_ack[NUM_CLIENTS][$];
     int config_vcg[NUM_CLIENTS][$];
     bit config_enable[NUM_CLIENTS][$];
+    int config_used[NUM_CLIENTS];
+    int pick_lead;
+    realtime pick_margin;
+    int floor_decided;
+    int after_ack;
+    realtime new_setting_lead;
     realtime disabled_limit;
     string messages[$];
     int errors;
@@ -676,6 +685,10 @@ package gfp_ref_pkg;
       wrr_lead = 128;
       foreach (previous_start[v]) previous_start[v] = -1;
       foreach (delivered_of[c]) delivered_of[c] = 0;
+      foreach (config_used[c]) config_used[c] = -1;
+      pick_lead = 128;
+      pick_margin = 20.0;
+      new_setting_lead = 1.0e18;
     endfunction
 
     function void error(string text);
@@ -688,14 +701,17 @@ package gfp_ref_pkg;
       return calendars.size() - 1;
     endfunction
 
-    // client configuration from the register writes
-    function void configure(int client, int vcg, bit enable, realtime start, realtime finish);
-      int n = config_end[client].size();
-      if (n > 0) config_end[client][n - 1] = finish;
-      config_start[client].push_back(start);
-      config_end[client].push_back(1.0e18);
+    // client configuration from a CLIENT write, which takes effect between the rise of cfg_req and of cfg_ack
+    function void configure(int client, int vcg, bit enable, realtime request, realtime ack);
+      config_request[client].push_back(request);
+      config_ack[client].push_back(ack);
       config_vcg[client].push_back(vcg);
       config_enable[client].push_back(enable);
+    endfunction
+
+    // a line reset returns every client to VCG 0, disabled
+    function void configure_reset(realtime now);
+      foreach (config_vcg[c]) configure(c, 0, 0, now, now);
     endfunction
 
     function void expect_frame(ClientFrame frame);
@@ -757,7 +773,7 @@ package gfp_ref_pkg;
       for (int lane = 0; lane < LANES; lane++) begin
         e = calendar.words[info.word][8 * lane +: 8];
         if (e[7] && int'(e[4:0]) < num_vcg) begin
-          if (wrr_on) mark_index(e[4:0], now);
+          mark_index(e[4:0], now);
           receiver[e[4:0]].push(data[8 * lane +: 8], now, info.in_window);
         end else if (data[8 * lane +: 8] != 8'h00) begin
           error($sformatf("word %0d lane %0d: %02x in an unassigned timeslot", info.word, lane,
@@ -834,25 +850,70 @@ package gfp_ref_pkg;
       previous_start[vcg] = first_index;
     endfunction
 
-    // the client configuration allowed this VCG at some time in the interval
-    function bit vcg_allowed(int client, int vcg, realtime from_time, realtime to_time);
-      foreach (config_vcg[client][i]) begin
-        if (config_vcg[client][i] == vcg && config_enable[client][i] &&
-            config_start[client][i] <= to_time && config_end[client][i] >= from_time) return 1;
+    // Earliest time at which a frame on a VCG can have been picked. The VCG asks for its next frame only once
+    // the previous one has started in the encapsulator, and by then at most pick_lead bytes of the stream lie
+    // between that start and the output. The margin covers the read-ahead and the request latency.
+    function realtime pick_floor(int vcg);
+      realtime reached;
+      if (receiver[vcg].previous_frame < 0) return -1.0;
+      reached = time_of_index(vcg, receiver[vcg].previous_frame - pick_lead);
+      if (reached < 0) return -1.0;
+      return reached - pick_margin;
+    endfunction
+
+    // Give a delivered frame the first setting it can have used, in the client's frame order. A frame picked
+    // after a write's cfg_ack uses that write or a later one, and it cannot have been picked before its last
+    // beat was taken or before the floor of its VCG. A frame whose core header came out before a write's
+    // cfg_req was picked before that write.
+    function int setting_used(int client, int vcg, realtime done_time, realtime floor, realtime first);
+      int low = config_used[client] < 0 ? 0 : config_used[client];
+      int high = config_vcg[client].size() - 1;
+      int by_done = low;
+      realtime earliest = floor > done_time ? floor : done_time;
+      foreach (config_ack[client][i]) begin
+        if (config_ack[client][i] < earliest && i > low) low = i;
+        if (config_ack[client][i] < done_time && i > by_done) by_done = i;
       end
-      return 0;
+      foreach (config_request[client][i]) begin
+        if (config_request[client][i] > first) begin
+          high = i - 1;
+          break;
+        end
+      end
+      if (low > by_done) floor_decided++;
+      if (low > config_used[client] && config_used[client] >= 0) after_ack++;
+      for (int i = low; i <= high; i++) begin
+        if (config_vcg[client][i] == vcg && config_enable[client][i]) begin
+          if (i > config_used[client] && config_used[client] >= 0 && first - config_ack[client][i] < new_setting_lead)
+            new_setting_lead = first - config_ack[client][i];
+          config_used[client] = i;
+          return i;
+        end
+      end
+      return -1;
+    endfunction
+
+    function string settings_text(int client);
+      string text = "";
+      int first = config_used[client] < 1 ? 0 : config_used[client] - 1;
+      for (int i = first; i < config_vcg[client].size() && i < first + 6; i++)
+        text = {text, $sformatf(" [%0d: VCG %0d %s, %0.1f to %0.1f ns]", i, config_vcg[client][i],
+                                config_enable[client][i] ? "on" : "off", config_request[client][i],
+                                config_ack[client][i])};
+      return text;
     endfunction
 
     // time since the client was disabled, or 0 while it is enabled
     function realtime disabled_for(int client, realtime now);
       for (int i = config_enable[client].size() - 1; i >= 0; i--) begin
-        if (config_start[client][i] <= now) return config_enable[client][i] ? 0.0 : now - config_start[client][i];
+        if (config_request[client][i] <= now) return config_enable[client][i] ? 0.0 : now - config_request[client][i];
       end
       return 0.0;
     endfunction
 
     function void deliver(int vcg, int cid, byte_q payload, realtime first, realtime last, longint first_index);
       ClientFrame head;
+      realtime floor;
       if (cid >= NUM_CLIENTS) begin
         error($sformatf("VCG %0d: CID %0d is not a client", vcg, cid));
         return;
@@ -866,8 +927,10 @@ package gfp_ref_pkg;
           head.received = 1;
           if (wrr_on) wrr_step(vcg, cid, first_index);
           delivered_of[cid]++;
-          if (!vcg_allowed(cid, vcg, head.done_time, first))
-            error($sformatf("%s came out on VCG %0d, not its configured VCG", head.name(), vcg));
+          floor = pick_floor(vcg);
+          if (setting_used(cid, vcg, head.done_time, floor, first) < 0)
+            error($sformatf("%s came out on VCG %0d at %0.1f ns (taken %0.1f ns, picked after %0.1f ns), which no CLIENT setting allows in frame order (from setting %0d of%s)",
+                            head.name(), vcg, first, head.done_time, floor, config_used[cid], settings_text(cid)));
           if (disabled_for(cid, first) > disabled_limit)
             error($sformatf("%s started %0.1f ns after its client was disabled", head.name(),
                             disabled_for(cid, first)));

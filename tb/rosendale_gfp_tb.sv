@@ -15,6 +15,11 @@ module rosendale_gfp_tb;
   localparam int UNSERVED_LIMIT = 64;
   localparam realtime MAYBE_WINDOW = 200.0;
 
+  // credit loop figures in clk_fab cycles (interface specification, section Credits)
+  localparam int CREDIT_RETURN_MIN = 22;
+  localparam int CREDIT_RETURN_MAX = 24;
+  localparam int PB_LOOP_LIMIT = 20;
+
   // register map
   localparam logic [15:0] REG_ID = 16'h0000;
   localparam logic [15:0] REG_CONTROL = 16'h0004;
@@ -298,6 +303,7 @@ module rosendale_gfp_tb;
     bank_cal[0] = -1;
     bank_cal[1] = -1;
     far_end.stop_all();
+    far_end.configure_reset($realtime);
   endfunction
 
   always @(posedge clk_line) begin
@@ -423,6 +429,12 @@ module rosendale_gfp_tb;
   credit_event_t credit_line[$];
   int pb_credit_delay = 0;
 
+  // credits seen per client, and the clk_fab cycles of the last credit event and the last tlast taken
+  int returned_words[NUM_CLIENTS];
+  int returned_desc[NUM_CLIENTS];
+  int credit_event_cycle = 0;
+  int last_beat_cycle = 0;
+
   bit presented = 1'b0;
   int presented_client = 0;
   bit pb_in_reset = 1'b1;
@@ -444,6 +456,8 @@ module rosendale_gfp_tb;
       credit_desc[c] = 0;
       owed_words[c] = 0;
       owed_desc[c] = 0;
+      returned_words[c] = 0;
+      returned_desc[c] = 0;
       generate_on[c] = 1'b0;
       length_min[c] = 64;
       length_max[c] = 256;
@@ -521,6 +535,9 @@ module rosendale_gfp_tb;
 
   function automatic void take_credit(int client, int words, bit desc);
     credit_events++;
+    returned_words[client] += words;
+    returned_desc[client] += desc;
+    credit_event_cycle = fab_cycle;
     if (words > RING_WORDS) fail($sformatf("credit of %0d words for client %0d", words, client));
     if (words == 0 && !desc) fail($sformatf("credit event for client %0d returns nothing", client));
     credit_words[client] += words;
@@ -564,6 +581,7 @@ module rosendale_gfp_tb;
       owed_desc[c]++;
       frame.done = 1'b1;
       frame.done_time = $realtime;
+      last_beat_cycle = fab_cycle;
       far_end.done_times[c].push_back($realtime);
       frames_sent++;
       if (frame.kind == KIND_NULL_LAST || frame.kind == KIND_NULL_ONLY || frame.kind == KIND_HOLE_NULL) null_beats_sent++;
@@ -652,12 +670,15 @@ module rosendale_gfp_tb;
   // register port master
 
   bit cfg_in_reset = 1'b1;
+  realtime cfg_ack_rise = 0;
   bit cfg_ack_seen = 1'b0;
   bit cfg_req_seen = 1'b0;
   int cfg_assert_cycle = 0;
   int cfg_edge_count = 0;
   bit cfg_disturbed = 1'b0;
   int cfg_timeout_cycles = 2000;
+
+  always @(posedge cfg_ack) cfg_ack_rise = $realtime;
 
   // watch the handshake and the port in reset
   always @(posedge clk_cfg) begin
@@ -799,7 +820,7 @@ module rosendale_gfp_tb;
     value[15:12] = 4'(weight);
     cfg_access(1'b1, REG_CLIENT + 16'(4 * client), value, ignored, done, start_time);
     if (!done) fail($sformatf("write of CLIENT[%0d] did not complete", client));
-    far_end.configure(client, vcg, enable, start_time, $realtime);
+    far_end.configure(client, vcg, enable, start_time, cfg_ack_rise);
     client_vcg[client] = vcg;
     client_enable[client] = enable;
     client_weight[client] = weight;
@@ -1244,9 +1265,54 @@ module rosendale_gfp_tb;
     check_counters();
   endtask
 
+  // Send single-beat frames one at a time into a quiet block and time the return of all their credits, from
+  // the clk_fab edge that takes the beat to the edge that samples the event completing the return.
+  task automatic check_credit_return(int client, int samples);
+    int low = 1 << 30;
+    int high = -1;
+    int latency;
+    int words;
+    int descs;
+    int waited;
+    int limit_low = CREDIT_RETURN_MIN;
+    int limit_high = CREDIT_RETURN_MAX;
+    void'($value$plusargs("credit_samples=%d", samples));
+    for (int i = 0; i < samples; i++) begin
+      words = returned_words[client];
+      descs = returned_desc[client];
+      waited = 0;
+
+      // vary the phase against clk_line and the SONET frame
+      wait_fab(test_prng.range(4, 60));
+      wait_line(test_prng.range(0, 3));
+      queue_frame(client, test_prng.range(1, 16), KIND_NORMAL);
+      while (returned_words[client] < words + 1 || returned_desc[client] < descs + 1) begin
+        @(posedge clk_fab);
+        if (++waited > 4000) begin
+          fail($sformatf("credits of a single-beat frame of client %0d not back after 4000 clk_fab cycles", client));
+          return;
+        end
+      end
+      #0.1;
+      latency = credit_event_cycle - last_beat_cycle;
+      if (latency < low) low = latency;
+      if (latency > high) high = latency;
+      if (latency < limit_low || latency > limit_high)
+        fail($sformatf("credits of a single-beat frame of client %0d back after %0d clk_fab cycles, not %0d to %0d",
+                       client, latency, limit_low, limit_high));
+      wait_fab(8);
+      if (returned_words[client] != words + 1 || returned_desc[client] != descs + 1)
+        fail($sformatf("a single-beat frame of client %0d returned %0d words and %0d descriptors", client,
+                       returned_words[client] - words, returned_desc[client] - descs));
+    end
+    $display("[%0.3f ns] credit return of %0d single-beat frames: %0d to %0d clk_fab cycles", $realtime, samples,
+             low, high);
+  endtask
+
   task automatic test_one_vcg();
     int sizes[$];
     int cal;
+    int pb_loop = PB_LOOP_LIMIT;
     for (int v = 0; v < NUM_VCG; v++) sizes.push_back(v == 7 ? TIMESLOTS : 0);
     cal = new_calendar("VCG 7 alone", sizes, 1'b0);
     pb_greedy_percent = 100;
@@ -1256,11 +1322,12 @@ module rosendale_gfp_tb;
       client_weight[c] = 1;
     end
     client_weight[2] = 8;
-    traffic(0, 1'b1, 65, 65);
-    traffic(1, 1'b1, 65, 65);
     bring_up(cal);
+    check_credit_return(0, 64);
 
     // 65-byte frames from two clients
+    traffic(0, 1'b1, 65, 65);
+    traffic(1, 1'b1, 65, 65);
     $display("[%0.3f ns] 65-byte frames on VCG 7", $realtime);
     measure(2000, 8000, "");
 
@@ -1273,10 +1340,11 @@ module rosendale_gfp_tb;
     measure(4000, 8000, "");
 
     // one client alone on the whole line, the worst case of the credit loop
-    // A credit is used 16 edges after the one that samples it, so the beat that it
-    // allows is taken 18 clk_fab cycles after fab_credit_valid rises.
-    $display("[%0.3f ns] 1536-byte frames of client 3 alone, credits used after 18 clk_fab cycles", $realtime);
-    pb_credit_delay = 16;
+    // A credit is used d_pb - 2 edges after the one that samples it, so the beat that it
+    // allows is taken d_pb clk_fab cycles after fab_credit_valid rises.
+    void'($value$plusargs("d_pb=%d", pb_loop));
+    $display("[%0.3f ns] 1536-byte frames of client 3 alone, d_pb %0d clk_fab cycles", $realtime, pb_loop);
+    pb_credit_delay = pb_loop - 2;
     traffic(2, 1'b0, 64, 64);
     measure(3000, 8000, "");
     pb_credit_delay = 0;
@@ -1518,10 +1586,7 @@ module rosendale_gfp_tb;
     reg_read_steady(REG_ABORTED, 6, value);
     $display("ABORTED reads %0d, %0d frames of VCG 3's clients missing", value[15:0], far_end.missing_abortable);
     if (value[15:0] < 1) fail("ABORTED did not count the frame cut by the swap");
-
-    // a frame whose tail had left the encapsulator is lost without an abort
-    if (value[15:0] > far_end.missing_abortable || value[15:0] + 1 < far_end.missing_abortable)
-      fail($sformatf("ABORTED reads %0d but %0d frames went missing", value[15:0], far_end.missing_abortable));
+    check_aborted(value[15:0]);
     check_counters();
   endtask
 
@@ -1832,14 +1897,190 @@ module rosendale_gfp_tb;
     drain(80000.0);
     for (int v = 0; v < NUM_VCG; v++) if (far_end.receiver[v].idle_frames == 0) fail($sformatf("VCG %0d sent no idle frame", v));
 
-    // each flush aborts the frame in progress and the prefetched one; up to two frame tails
-    // past the encapsulator (its FIFO and window) are lost without a count
     reg_read_steady(REG_ABORTED, 6, value);
     $display("ABORTED reads %0d after %0d flushes, %0d frames of the moved clients missing", value[15:0],
              flushed.size(), far_end.missing_abortable);
     if (value[15:0] < flushed.size() / 2) fail("ABORTED counts too few frames for the flushes under traffic");
-    if (value[15:0] > far_end.missing_abortable || value[15:0] + 2 * flushed.size() < far_end.missing_abortable)
-      fail($sformatf("ABORTED reads %0d but %0d frames went missing", value[15:0], far_end.missing_abortable));
+    check_aborted(value[15:0]);
+    check_counters();
+  endtask
+
+  // Every frame whose last beat was taken is sent whole, discarded, aborted or still queued. Once drained,
+  // the frames missing from the far end are exactly those that ABORTED counts.
+  function automatic void check_aborted(int aborted);
+    if (aborted != far_end.missing_abortable)
+      fail($sformatf("ABORTED reads %0d but %0d frames taken on s_axis were never sent whole", aborted,
+                     far_end.missing_abortable));
+  endfunction
+
+  // VCG 0 has 16 timeslots and short frames, so its FIFO and window hold several whole frames when the
+  // swap takes its timeslots. VCGs 4 to 11 have timeslots and no enabled client.
+  task automatic test_abort_tail();
+    int home = new_calendar("slow VCG 0", '{16, 400, 400, 400, 40, 40, 40, 40, 40, 40, 40, 40}, 1'b1);
+    int flushed[$];
+    bit keep[NUM_VCG];
+    logic [31:0] value;
+    bit idle;
+    longint events;
+
+    // the block stays idle and disabled after reset
+    $display("[%0.3f ns] idle after reset, distributor disabled", $realtime);
+    wait_line(400);
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      client_vcg[c] = c % NUM_VCG;
+      client_enable[c] = c % NUM_VCG < 4;
+      client_weight[c] = 2;
+      if (c % NUM_VCG == 0) traffic(c, 1'b1, 1, 24);
+      else if (c % NUM_VCG < 4) traffic(c, 1'b1, 64, 512);
+    end
+    bring_up(home);
+    for (int v = 0; v < NUM_VCG; v++) keep[v] = v != 0;
+
+    // flush VCG 0 twice with its FIFO full of short frames
+    for (int round = 0; round < 2; round++) begin
+      wait_ns(4000.0);
+      $display("[%0.3f ns] VCG 0 loses its timeslots, %0d frames of its clients sent so far", $realtime,
+               far_end.delivered_by_vcg[0]);
+      swap_flushing(new_calendar("VCG 0 out", '{0, 416, 400, 400, 40, 40, 40, 40, 40, 40, 40, 40}, 1'b1), keep,
+                    flushed);
+      wait_ns(2000.0);
+      write_calendar(1 - model_active_bank, home);
+      swap_to(1 - model_active_bank);
+      for (int c = 0; c < NUM_CLIENTS; c += NUM_VCG) set_client(c, 0, 1'b1, client_weight[c]);
+    end
+    wait_ns(3000.0);
+    drain(80000.0);
+
+    reg_read_steady(REG_ABORTED, 4, value);
+    $display("ABORTED reads %0d after %0d flushes, %0d frames of VCG 0's clients missing", value[15:0],
+             flushed.size(), far_end.missing_abortable);
+    if (far_end.missing_abortable <= 2 * flushed.size())
+      fail("the flushes found no whole frame in VCG 0's FIFO and window");
+    check_aborted(value[15:0]);
+
+    // the block stays idle once drained
+    $display("[%0.3f ns] idle after the drain", $realtime);
+    events = credit_events;
+    wait_line(400);
+    if (credit_events != events) fail("credit events while the block was idle");
+    if (!s_axis_tready) fail("s_axis_tready low while the block was idle");
+    check_counters();
+  endtask
+
+  // frames of a client taken on s_axis and not yet out
+  function automatic int queued_frames(int client);
+    int count = 0;
+    foreach (far_end.owed[client][i]) if (far_end.owed[client][i].done) count++;
+    return count;
+  endfunction
+
+  // wait for the next GFP frame to begin on a VCG at the far end
+  task automatic wait_far_start(int vcg);
+    realtime start = far_end.receiver[vcg].frame_time;
+    int waited = 0;
+    while (far_end.receiver[vcg].frame_time == start) begin
+      @(posedge clk_line);
+      if (++waited > 20000) begin
+        fail($sformatf("no frame began on VCG %0d", vcg));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_queued(int client, int frames);
+    int waited = 0;
+    while (queued_frames(client) < frames) begin
+      wait_fab(8);
+      if (++waited > 5000) begin
+        fail($sformatf("client %0d never had %0d frames queued", client, frames));
+        return;
+      end
+    end
+  endtask
+
+  // wait for the far end to finish a frame of a client
+  task automatic wait_client_frame(int client);
+    int seen = far_end.delivered_of[client];
+    int waited = 0;
+    while (far_end.delivered_of[client] == seen) begin
+      @(posedge clk_line);
+      if (++waited > 20000) begin
+        fail($sformatf("no frame of client %0d came out", client));
+        return;
+      end
+    end
+  endtask
+
+  // Client 30 sends short frames at weight 3 on VCGs 4 and 5, which own half of the line and carry one other
+  // client each. Its eight descriptors stay in use, and one of its frames is nearly always picked and waiting
+  // in the encapsulator when a write lands. Each write follows the end of one of its frames at the far end by
+  // an offset that walks over a frame time.
+  task automatic test_client_moves();
+    int sizes[$];
+    int cal;
+    int mover = 30;
+    int writes = 0;
+    int deep_writes = 0;
+    int offset;
+    int target;
+    for (int v = 0; v < NUM_VCG; v++) sizes.push_back(v == 4 || v == 5 ? 384 : v == 0 ? 84 : 76);
+    cal = new_calendar("half on VCGs 4 and 5", sizes, 1'b1);
+    spread_clients(40, 300);
+    for (int c = 16; c < NUM_CLIENTS; c++) if (client_vcg[c] == 4 || client_vcg[c] == 5) client_vcg[c] = c % 4;
+    for (int c = 4; c <= 5; c++) begin
+      client_weight[c] = 1;
+      traffic(c, 1'b1, 40, 200);
+    end
+    client_vcg[mover] = 5;
+    client_enable[mover] = 1'b0;
+    client_weight[mover] = 3;
+    traffic(mover, 1'b1, 40, 120);
+    bring_up(cal);
+    wait_ns(1000.0);
+
+    // enable on a busy VCG with the queue full, then disable again
+    for (int round = 0; round < 12; round++) begin
+      target = round % 2 == 0 ? 4 : 5;
+      wait_queued(mover, 8);
+      wait_far_start(target);
+      offset = (round * 11) % 48;
+      wait_line(offset);
+      $display("[%0.3f ns] client %0d enabled on VCG %0d, %0d frames queued, %0d clk_line cycles after a frame start",
+               $realtime, mover, target, queued_frames(mover), offset);
+      if (queued_frames(mover) >= 4) deep_writes++;
+      set_client(mover, target, 1'b1, client_weight[mover]);
+      writes++;
+      wait_ns(test_prng.range(700, 1400));
+      wait_client_frame(mover);
+      wait_line((round * 17) % 64);
+      if (queued_frames(mover) >= 4) deep_writes++;
+      set_client(mover, 9 - target, 1'b0, client_weight[mover]);
+      writes++;
+    end
+
+    // move between the two busy VCGs
+    set_client(mover, 4, 1'b1, client_weight[mover]);
+    for (int move = 0; move < 36; move++) begin
+      target = 9 - client_vcg[mover];
+      wait_ns(test_prng.range(600, 1500));
+      wait_client_frame(mover);
+      offset = (move * 13) % 64;
+      wait_line(offset);
+      if (queued_frames(mover) >= 4) deep_writes++;
+      $display("[%0.3f ns] client %0d moves from VCG %0d to %0d, %0d frames queued, %0d clk_line cycles after one of its frames ended",
+               $realtime, mover, client_vcg[mover], target, queued_frames(mover), offset);
+      set_client(mover, target, 1'b1, client_weight[mover]);
+      writes++;
+    end
+    wait_ns(2000.0);
+    drain(60000.0);
+    $display("client %0d: %0d frames delivered over %0d CLIENT writes, %0d of them with 4 or more frames queued",
+             mover, far_end.delivered_of[mover], writes, deep_writes);
+    $display("%0d frames held to a later setting by cfg_ack, %0d of them only by the pick floor", far_end.after_ack,
+             far_end.floor_decided);
+    $display("first frame on a new setting came out %0.1f ns after cfg_ack at the earliest", far_end.new_setting_lead);
+    if (far_end.delivered_of[mover] < 12 * writes) fail($sformatf("client %0d sent too few frames to judge its writes", mover));
+    if (deep_writes < writes * 3 / 4) fail("too few writes found frames of the client queued");
     check_counters();
   endtask
 
@@ -1878,6 +2119,8 @@ module rosendale_gfp_tb;
       "flush": test_flush();
       "short_frames": test_short_frames();
       "client_writes": test_client_writes();
+      "abort_tail": test_abort_tail();
+      "client_moves": test_client_moves();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
