@@ -387,8 +387,11 @@ event in any cycle.
      - at once, by the fab side
    * - words and descriptor of a discarded frame
      - when it is discarded, and for dropped beats at once
-   * - words and descriptor of an aborted frame
+   * - words and descriptor of a frame aborted in the encapsulator (in
+       progress or picked next)
      - when it is aborted, all words at once
+   * - words and descriptor of a frame aborted in the VCG's FIFO or window
+     - already back, since the encapsulator had read all of it (see Flush)
    * - credits after a reset
      - see Resets
 
@@ -660,17 +663,31 @@ when it is assigned and names a VCG below NUM_VCG, whether or not the VCG is rea
 A VCG that loses its timeslots is flushed at once, one VCG at a time:
 
 - its frame in progress in the encapsulator and its picked next frame are aborted,
-  and ABORTED counts one for each (0, 1 or 2 for one flush),
 - their remaining words and descriptors are freed and their credits returned,
 - the clients' busy state is cleared, so they can be picked again,
 - the VCG's FIFO and window are emptied, and its context returns to an idle frame
   with a scrambler state of 0.
 
-The aborted GFP frame is cut where it stood. Words that had already left the
-encapsulator are dropped with the FIFO and window, and a frame whose last byte was
-among them is lost without being counted in ABORTED, because its credits had
-already come back. If the VCG gets timeslots again, they carry fill until the VCG
-is ready, and its stream then starts with an idle frame.
+ABORTED counts every client frame that the flush keeps from being sent whole.
+These are the frame in progress, the picked next frame, and every frame whose
+last byte had left the encapsulator but had not been sent on map_data when the
+flush emptied the FIFO and window. A frame is sent whole when its last byte has
+been sent on map_data, in a lane of its VCG with map_data_valid high. One flush
+can therefore add more than 2 to ABORTED, and the count is added at once. The
+frames that were dropped with the FIFO and window had their credits returned when
+the encapsulator read them, so the flush returns no credit for them.
+
+Resets aside, every client frame of at least one byte whose last beat was taken on
+s_axis ends in exactly one of four ways:
+
+- it is sent whole on map_data,
+- it is counted in DISCARDED,
+- it is counted in ABORTED,
+- it is still in the block, because its last byte has not yet been sent on
+  map_data and no flush has dropped it.
+
+The aborted GFP frame is cut where it stood. If the VCG gets timeslots again, they
+carry fill until the VCG is ready, and its stream then starts with an idle frame.
 
 The flush does not move clients. Move the clients of a VCG to other VCGs before the
 swap that removes its timeslots. A client that is still on the VCG is picked again
@@ -893,7 +910,9 @@ reset.
      - 15:0
      - count
      - 0
-     - frames aborted by a flush when their VCG lost its timeslots (see Flush)
+     - client frames that a flush kept from being sent whole: the frame in
+       progress, the picked next frame, and each frame whose last byte was still
+       in the VCG's FIFO or window (see Flush)
    * - 0x0020
      - NULL_BEATS
      - RO
@@ -953,7 +972,8 @@ reset.
      - calendar bank 1, high half of word w
 
 The four counters saturate at 0xFFFF and clear only with rst_line_n. Every event
-is counted, including the two frames that one flush can abort at once. Calendar
+is counted. One flush adds all the frames that it aborts in one step, and the sum
+saturates at 0xFFFF in the same way. Calendar
 addresses for words 192 to 255 (0x1600 to 0x17FF and 0x2600 to 0x27FF) are not
 listed, so they read 0 and ignore writes without a refusal.
 
@@ -1097,9 +1117,9 @@ start of the clk_line cycle in which it performs the access.
    * - STATUS_CLEAR in the cycle a sticky bit is set
      - The clear wins, and the event of that cycle is not recorded.
    * - CLIENT[c] write while a frame of c is being picked
-     - The pick may use the old or the new value. Either way the frame is picked
-       for one VCG and finishes there, and the new value applies from the next
-       pick.
+     - The pick uses the old or the new value, all fields together, and the
+       frame finishes on the VCG it was picked for. Every later pick uses the new
+       value (section Scheduling).
    * - client moved, reweighted or disabled while its frame is in progress
      - The frame in progress and a frame already picked finish on the old VCG. No
        other VCG picks the client until both are done. Its next frame is picked with

@@ -31,6 +31,7 @@ module dist_refill
   input  logic [NUM_VCG-1:0]                lost,
   output logic                              flush_valid,
   output logic [4:0]                        flush_vcg,
+  output logic [3:0]                        flush_unsent,
   input  logic                              flush_done_valid,
   input  logic [4:0]                        flush_done_vcg,
 
@@ -41,6 +42,9 @@ module dist_refill
   output logic [4:0]                        fifo_rd_vcg,
   input  logic                              fifo_wr_valid,
   input  logic [4:0]                        fifo_wr_vcg,
+  input  logic [6:0]                        fifo_wr_address,
+  input  logic                              fifo_wr_end,
+  input  logic [2:0]                        fifo_wr_end_byte,
 
   // window write, one cycle after the memory read
   output logic                              window_write,
@@ -491,6 +495,93 @@ module dist_refill
   assign window_write = land_valid;
   assign window_vcg = land_vcg;
   assign window_slot = land_slot;
+
+  // Frame ends not yet sent. Each word holds at most one, because a client
+  // frame is at least 13 bytes long. A FIFO word's mark moves to its window
+  // word when it is read, and the window's share counts only ends at or
+  // after the commit pointer. The count is registered for each VCG and read
+  // when the VCG's flush is issued, a full calendar cycle after its last
+  // beat, so it has long been steady by then.
+  localparam int FIFO_WORDS = NUM_VCG * DEPTH;
+
+  logic [FIFO_WORDS-1:0]                     fifo_end;
+  logic [FIFO_WORDS-1:0][2:0]                fifo_end_byte;
+  logic                                      read_in_fifo;
+  logic                                      read_end;
+  logic [2:0]                                read_end_byte;
+  logic [NUM_VCG-1:0][WINDOW_WORDS-1:0]      window_end;
+  logic [NUM_VCG-1:0][WINDOW_WORDS-1:0][2:0] window_end_byte;
+  logic [NUM_VCG-1:0][3:0]                   unsent;
+
+  // read the marks of the word being read; addresses past the VCGs' words hold none
+  assign read_in_fifo = read_address_q < 7'(FIFO_WORDS);
+  assign read_end = read_in_fifo ? fifo_end[read_address_q] : 1'b0;
+  assign read_end_byte = read_in_fifo ? fifo_end_byte[read_address_q] : 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_end <= '0;
+      window_end <= '0;
+    end else begin
+      for (int a = 0; a < FIFO_WORDS; a++) begin
+        if (flush_done_one[a / DEPTH]) begin
+          fifo_end[a] <= 1'b0;
+        end else if (fifo_wr_valid && !flushing[a / DEPTH] && fifo_wr_address == 7'(a)) begin
+          fifo_end[a] <= fifo_wr_end;
+        end else if (read_valid && read_address_q == 7'(a)) begin
+          fifo_end[a] <= 1'b0;
+        end
+      end
+      for (int v = 0; v < NUM_VCG; v++) begin
+        for (int w = 0; w < WINDOW_WORDS; w++) begin
+          if (flush_one[v]) begin
+            window_end[v][w] <= 1'b0;
+          end else if (read_valid && read_vcg == 5'(v) && read_slot == 2'(w)) begin
+            window_end[v][w] <= read_end;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < FIFO_WORDS; a++) begin
+      if (fifo_wr_valid && fifo_wr_end && fifo_wr_address == 7'(a)) begin
+        fifo_end_byte[a] <= fifo_wr_end_byte;
+      end
+    end
+    if (read_valid) begin
+      window_end_byte[read_vcg][read_slot] <= read_end_byte;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < NUM_VCG; v++) begin
+      logic [3:0] count;
+      count = '0;
+      for (int d = 0; d < DEPTH; d++) begin
+        count = count + 4'(fifo_end[v * DEPTH + d]);
+      end
+      for (int w = 0; w < WINDOW_WORDS; w++) begin
+        logic [5:0] position;
+        logic [5:0] distance;
+        position = 6'(8 * w) + 6'(window_end_byte[v][w]);
+        distance = (position >= 6'(commit_pointer[v])) ? position - 6'(commit_pointer[v])
+                                                       : position + 6'(WINDOW_BYTES) - 6'(commit_pointer[v]);
+        count = count + 4'(window_end[v][w] & (distance < 6'(occupancy[v])));
+      end
+      unsent[v] <= count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [3:0] selected;
+    selected = '0;
+    for (int v = 0; v < NUM_VCG; v++) begin
+      selected = selected | (unsent[v] & {4{flush_one[v]}});
+    end
+    flush_unsent <= selected;
+  end
 
   assign refill_busy = (|eligible) | (|pending) | (|flushing);
   assign activity = refill_busy | read_valid | land_valid | s3_valid | flush_valid;

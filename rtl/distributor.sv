@@ -26,12 +26,17 @@ module distributor
   output logic [4:0]            fifo_rd_vcg,
   input  logic                  fifo_wr_valid,
   input  logic [4:0]            fifo_wr_vcg,
+  input  logic [6:0]            fifo_wr_address,
+  input  logic                  fifo_wr_end,
+  input  logic [2:0]            fifo_wr_end_byte,
   output logic                  flush_valid,
   output logic [4:0]            flush_vcg,
+  output logic [3:0]            flush_unsent,
   input  logic                  flush_done_valid,
   input  logic [4:0]            flush_done_vcg,
   input  logic                  encap_active,
   output logic                  refill_busy,
+  input  logic                  register_access,
 
   // configuration and calendar access
   input  logic                  dist_enable,
@@ -131,6 +136,7 @@ module distributor
     .lost             (lost),
     .flush_valid      (flush_valid),
     .flush_vcg        (flush_vcg),
+    .flush_unsent     (flush_unsent),
     .flush_done_valid (flush_done_valid),
     .flush_done_vcg   (flush_done_vcg),
     .vf_re            (vf_re),
@@ -139,6 +145,9 @@ module distributor
     .fifo_rd_vcg      (fifo_rd_vcg),
     .fifo_wr_valid    (fifo_wr_valid),
     .fifo_wr_vcg      (fifo_wr_vcg),
+    .fifo_wr_address  (fifo_wr_address),
+    .fifo_wr_end      (fifo_wr_end),
+    .fifo_wr_end_byte (fifo_wr_end_byte),
     .window_write     (window_write),
     .window_vcg       (window_vcg),
     .window_slot      (window_slot),
@@ -631,6 +640,30 @@ module distributor
     @(posedge clk_ungated) disable iff (rst_n !== 1'b1)
     (req_second | fifo_wr_valid | flush_done_valid | cal_swap_req | status_clear
      | (cal_req & ~access_wait_low)) |-> gate_open
+  );
+
+  // Idle: no request in the pipeline, read-ahead and refill at rest, no
+  // calendar or register access, nothing from the encapsulator.
+  logic region_idle;
+
+  assign region_idle = rst_n & ~req_first & ~req_second & ~window_busy
+                     & ~issue & ~stage1_valid & ~stage2_valid & ~refill_busy & ~refill_activity
+                     & ~access_busy & ~access_start & ~cal_req & ~register_access & ~encap_active;
+
+  // gate closed after 16 idle cycles
+  a_clock_off_when_idle : assert property (
+    @(posedge clk_ungated) disable iff (rst_n !== 1'b1)
+    (region_idle && $past(region_idle, 1) && $past(region_idle, 2) && $past(region_idle, 3)
+     && $past(region_idle, 4) && $past(region_idle, 5) && $past(region_idle, 6) && $past(region_idle, 7)
+     && $past(region_idle, 8) && $past(region_idle, 9) && $past(region_idle, 10) && $past(region_idle, 11)
+     && $past(region_idle, 12) && $past(region_idle, 13) && $past(region_idle, 14) && $past(region_idle, 15))
+    |=> !gate_open
+  );
+
+  // gate open in every cycle after one in reset
+  a_clock_on_in_reset : assert property (
+    @(posedge clk_ungated)
+    (rst_n === 1'b0) |=> (gate_open === 1'b1)
   );
 
   a_bank_port_free : assert property (

@@ -14,8 +14,12 @@ module encap
   input  logic [4:0]            fifo_rd_vcg,
   output logic                  fifo_wr_valid,
   output logic [4:0]            fifo_wr_vcg,
+  output logic [6:0]            fifo_wr_address,
+  output logic                  fifo_wr_end,
+  output logic [2:0]            fifo_wr_end_byte,
   input  logic                  flush_valid,
   input  logic [4:0]            flush_vcg,
+  input  logic [3:0]            flush_unsent,
   output logic                  flush_done_valid,
   output logic [4:0]            flush_done_vcg,
   input  logic                  refill_busy,
@@ -41,6 +45,7 @@ module encap
   input  logic [11:0]           next_len,
   input  logic [7:0]            next_words,
   input  logic [6:0]            next_start,
+  input  logic                  next_coming,
   output logic                  frame_start_valid,
   output logic [4:0]            frame_start_client,
   output logic                  frame_done_valid,
@@ -52,6 +57,7 @@ module encap
   output logic [7:0]            free_words,
 
   output logic [15:0]           aborted_frames,
+  output logic                  queue_wake,
   output logic                  wake
 );
 
@@ -155,6 +161,7 @@ module encap
   // flush from the distributor, registered before any use
   logic               flush_now;
   logic [4:0]         flush_now_vcg;
+  logic [3:0]         flush_now_unsent;
   logic [NUM_VCG-1:0] flush_one;
 
   always_ff @(posedge clk) begin
@@ -171,6 +178,7 @@ module encap
 
   always_ff @(posedge clk) begin
     flush_now_vcg <= flush_vcg;
+    flush_now_unsent <= flush_unsent;
   end
 
   // select: replacement of the word just read, else background fill
@@ -417,6 +425,7 @@ module encap
   logic [11:0] e1_new_len;
   logic [4:0]  e1_new_client;
   logic [3:0]  e1_offset;
+  logic        e1_end;
   function automatic logic killed(input logic [4:0] stage_vcg, input logic flush,
                                   input logic [4:0] flushed);
     return flush & (stage_vcg == flushed);
@@ -444,6 +453,7 @@ module encap
     e1_new_len <= s_held_len;
     e1_new_client <= s_held_client;
     e1_offset <= s_offset;
+    e1_end <= frame_ends;
   end
 
   // stage 1: header checks
@@ -459,6 +469,7 @@ module encap
   logic [4:0]  e2_client;
   logic [4:0]  e2_new_client;
   logic [3:0]  e2_offset;
+  logic        e2_end;
   logic [15:0] e2_pli;
   logic [15:0] e2_new_pli;
   logic [15:0] e2_chec;
@@ -490,6 +501,7 @@ module encap
     e2_client <= e1_client;
     e2_new_client <= e1_new_client;
     e2_offset <= e1_offset;
+    e2_end <= e1_end;
     e2_pli <= pli;
     e2_new_pli <= new_pli;
     e2_chec <= hec(pli);
@@ -570,6 +582,7 @@ module encap
   logic [WAIT_STAGES-1:0][3:0]      w_count;
   logic [WAIT_STAGES-1:0][3:0]      w_used;
   logic [WAIT_STAGES-1:0]           w_second;
+  logic [WAIT_STAGES-1:0]           w_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -597,6 +610,7 @@ module encap
         w_count[s] <= scramble_count;
         w_used[s] <= e2_used;
         w_second[s] <= e2_new_frame & (second_start < 4'd8);
+        w_end[s] <= e2_end;
       end else begin
         w_vcg[s] <= w_vcg[(s+WAIT_STAGES-1)%WAIT_STAGES];
         w_address[s] <= w_address[(s+WAIT_STAGES-1)%WAIT_STAGES];
@@ -607,6 +621,7 @@ module encap
         w_count[s] <= w_count[(s+WAIT_STAGES-1)%WAIT_STAGES];
         w_used[s] <= w_used[(s+WAIT_STAGES-1)%WAIT_STAGES];
         w_second[s] <= w_second[(s+WAIT_STAGES-1)%WAIT_STAGES];
+        w_end[s] <= w_end[(s+WAIT_STAGES-1)%WAIT_STAGES];
       end
     end
   end
@@ -698,6 +713,11 @@ module encap
   assign fifo_wr_valid = w_valid[LAST];
   assign fifo_wr_vcg = w_vcg[LAST];
 
+  // mark the word that holds the last byte of a client frame
+  assign fifo_wr_address = w_address[LAST];
+  assign fifo_wr_end = w_end[LAST];
+  assign fifo_wr_end_byte = 3'(w_used[LAST] - 4'd1);
+
   // stage 5: scramble and put the bytes back in place
   logic [63:0] scrambled;
   logic [63:0] final_word;
@@ -753,6 +773,8 @@ module encap
   // after that, so one abort is pending at a time.
   logic        abort_busy;
   logic        abort_fresh;
+  logic [3:0]  abort_unsent;
+  logic [16:0] aborted_sum;
   logic [4:0]  abort_vcg;
   logic        abort_cur_free;
   logic        abort_cur_done;
@@ -824,8 +846,7 @@ module encap
       // count the dropped frames in the cycle after the flush, from the abort flags
       abort_fresh <= flush_now;
       if (abort_fresh) begin
-        aborted_frames <= (aborted_frames > 16'hFFFD) ? 16'hFFFF
-                        : aborted_frames + 16'(abort_cur_done) + 16'(abort_next_done);
+        aborted_frames <= aborted_sum[16] ? 16'hFFFF : aborted_sum[15:0];
       end
 
       if (flush_now) begin
@@ -854,9 +875,13 @@ module encap
     end
   end
 
+  // Frames that ended in words still queued for the VCG are lost with them.
+  assign aborted_sum = 17'(aborted_frames) + 17'(abort_cur_done) + 17'(abort_next_done) + 17'(abort_unsent);
+
   always_ff @(posedge clk) begin
     if (flush_now) begin
       abort_vcg <= flush_now_vcg;
+      abort_unsent <= flush_now_unsent;
       abort_cur_client <= flush_cur_client;
       abort_cur_words <= flush_cur_words;
       abort_next_client <= flush_next_client;
@@ -910,7 +935,7 @@ module encap
                        | flush_done_valid;
   assign encap_active = pipeline_busy;
   assign activity = pipeline_busy | select_valid | fifo_rd_valid | flush_valid | next_valid
-                  | (|next_req);
+                  | next_coming;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -924,10 +949,46 @@ module encap
 
   assign wake = refill_busy | activity | (|room) | (hold != 4'd0);
 
+  // A word of a VCG with a client frame in progress or held reads the queue
+  // or sends a frame event in the next cycle, and so can an abort.
+  assign queue_wake = (|(c_select & (cur_frame | next_held))) | abort_busy;
+
   // no work reaches the region while its clock is off
   a_clock_on_for_work : assert property (
     @(posedge clk_ungated) disable iff (rst_n !== 1'b1)
     (fifo_rd_valid | flush_valid | next_valid) |-> gate_open
+  );
+
+  // region idle: pipeline empty, no flush, every FIFO full, nothing due at the inputs
+  logic region_idle;
+  logic fifos_full;
+
+  always_comb begin
+    fifos_full = 1'b1;
+    for (int v = 0; v < NUM_VCG; v++) begin
+      fifos_full = fifos_full & ((occupancy[v] == 4'(DEPTH)) | flush_hold[v]);
+    end
+  end
+
+  assign region_idle = rst_n & fifos_full
+                     & ~c_valid & ~e1_valid & ~e2_valid & (w_valid == '0) & ~e5_valid
+                     & ~flush_now & ~abort_busy & ~flush_done_valid
+                     & ~fifo_rd_valid & ~refill_busy & ~flush_valid & ~next_valid & ~next_coming;
+
+  // gate closed after 16 idle cycles
+  a_clock_off_when_idle : assert property (
+    @(posedge clk_ungated) disable iff (rst_n !== 1'b1)
+    (region_idle && $past(region_idle, 1) && $past(region_idle, 2) && $past(region_idle, 3)
+     && $past(region_idle, 4) && $past(region_idle, 5) && $past(region_idle, 6) && $past(region_idle, 7)
+     && $past(region_idle, 8) && $past(region_idle, 9) && $past(region_idle, 10) && $past(region_idle, 11)
+     && $past(region_idle, 12) && $past(region_idle, 13) && $past(region_idle, 14) && $past(region_idle, 15))
+    |=> !gate_open
+  );
+
+  // gate open in every cycle after one in reset
+  a_clock_on_in_reset : assert property (
+    @(posedge clk_ungated)
+    (rst_n === 1'b0) |=> (gate_open === 1'b1)
   );
 
   a_next_frame_expected : assert property (

@@ -6,6 +6,7 @@ module ingress_line
   input  logic         clk_ungated,
   input  logic         line_rst_n,
   input  logic         fab_rst_in_line_n,
+  input  logic         gate_enable,
 
   output logic         fifo_read_enable,
   output logic [6:0]   fifo_read_address,
@@ -40,6 +41,7 @@ module ingress_line
 
   output logic [15:0]  discarded_frames,
   output logic [15:0]  null_beats,
+  output logic         beat_waiting,
   output logic         wake
 );
 
@@ -582,9 +584,32 @@ module ingress_line
     end
   end
 
+  // the queue wakes on a beat that can move in the next cycle
+  assign beat_waiting = beat_valid;
+
   // check the region clock and the ring limits
   assert property (@(posedge clk_ungated) disable iff (line_reset !== 1'b0)
     (free_valid | frame_start_valid | abort_desc_valid) |-> gate_open);
+
+  // Idle: FIFO empty as seen here, no beat or event in flight, no credit
+  // report owed, and no word or descriptor of any client left in the rings.
+  logic region_idle;
+
+  assign region_idle = ~crossing_reset & (write_gray_sync == fifo_read_gray)
+    & ~fifo_read_enable & ~macro_valid & ~beat_valid & ~q_wr_valid & ~skid_valid & ~desc_pending
+    & ~discard_valid & ~grant_valid & (report_request == '0)
+    & (committed_words == 13'd0) & (committed_desc == 9'd0)
+    & ~commit_event & ~null_event & ~discard_event & ~free_valid_q & ~start_valid_q & ~abort_valid_q
+    & ~free_valid & ~frame_start_valid & ~abort_desc_valid;
+
+  // gate closed after 5 idle cycles
+  assert property (@(posedge clk_ungated) disable iff (crossing_reset !== 1'b0)
+    (region_idle && $past(region_idle, 1) && $past(region_idle, 2) && $past(region_idle, 3)
+     && $past(region_idle, 4)) |=> !gate_enable);
+
+  // gate open in every cycle after one in either reset
+  assert property (@(posedge clk_ungated)
+    (crossing_reset === 1'b1) |=> (gate_enable === 1'b1));
 
   assert property (@(posedge clk) disable iff (line_reset !== 1'b0)
     free_valid_q |-> committed_words >= {5'd0, free_words_q});

@@ -7,8 +7,9 @@ module queue
   input  logic          scan_en,
   input  logic          line_clk,
   input  logic          gate_open,
-  input  logic          en_ingress,
-  input  logic          en_encap,
+  input  logic          ingress_beat,
+  input  logic          encap_frame_word,
+  input  logic          sched_idle,
 
   input  logic          q_wr_valid,
   input  logic [4:0]    q_wr_client,
@@ -330,13 +331,37 @@ module queue
     end
   end
 
-  // Neighbour regions that run may hand over work in the next cycle.
-  assign wake = busy | (linger != 2'd0) | en_ingress | en_encap;
+  // A beat in the ingress beat register and a frame word in the
+  // encapsulator's context stage can bring a write, a read or a frame event
+  // in the next cycle, too late to wake on the request itself.
+  assign wake = busy | (linger != 2'd0) | ingress_beat | encap_frame_word;
 
   // no work while the region clock is stopped
   a_queue_clock_on : assert property (
     @(posedge line_clk) disable iff (rst_n !== 1'b1)
     (q_wr_valid | q_desc_wr_valid | q_rd_valid | desc_rd_valid) |-> gate_open
+  );
+
+  // region idle: no access offered, buffered or in flight, and the scheduler idle
+  logic region_idle;
+
+  assign region_idle = rst_n & sched_idle & ~ingress_beat & ~encap_frame_word
+                     & ~q_wr_valid & ~q_desc_wr_valid & ~q_rd_valid & ~desc_rd_valid
+                     & (buffer_count == 2'd0) & ~desc_hold_valid
+                     & (low_stage1 == '0) & (high_stage1 == '0) & (low_stage2 == '0) & (high_stage2 == '0)
+                     & (low_stage3 == '0) & (high_stage3 == '0)
+                     & ~table_ce & ~table_read_stage1 & ~table_read_stage2 & ~desc_written_valid;
+
+  // gate closed after 4 idle cycles
+  a_queue_clock_off : assert property (
+    @(posedge line_clk) disable iff (rst_n !== 1'b1)
+    (region_idle && $past(region_idle, 1) && $past(region_idle, 2) && $past(region_idle, 3)) |=> !gate_open
+  );
+
+  // gate open in every cycle after one in reset
+  a_queue_clock_in_reset : assert property (
+    @(posedge line_clk)
+    (rst_n === 1'b0) |=> (gate_open === 1'b1)
   );
 
 endmodule

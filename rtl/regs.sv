@@ -18,6 +18,7 @@ module regs
   output logic [NUM_CLIENTS-1:0]      client_en,
   output logic [NUM_CLIENTS-1:0][3:0] client_weight,
   output logic                        client_config_changed,
+  output logic                        client_write,
 
   output logic                        dist_enable,
   output logic                        cal_swap_req,
@@ -229,6 +230,7 @@ module regs
   end
 
   assign client_config_changed = client_changed_stretch[0];
+  assign client_write = write_access & hit_client;
 
   // sticky status bits, clear first
   always_ff @(posedge line_clk) begin

@@ -69,6 +69,7 @@ module rosendale_gfp
   logic wake_encap;
   logic wake_dist;
   logic regs_dist_wake;
+  logic client_write;
 
   clocks u_clocks (
     .clk_line         (clk_line),
@@ -201,12 +202,14 @@ module rosendale_gfp
   logic [4:0]   frame_done_client;
   logic [15:0]  discarded_frames;
   logic [15:0]  null_beats;
+  logic         beat_waiting;
 
   ingress_line u_ingress_line (
     .clk               (gclk_ingress),
     .clk_ungated       (line_root),
     .line_rst_n        (line_rst_n),
     .fab_rst_in_line_n (fab_rst_in_line_n),
+    .gate_enable       (en_ingress),
     .fifo_read_enable  (fifo_read_enable),
     .fifo_read_address (fifo_read_address),
     .fifo_read_low     (fifo_read_low),
@@ -236,6 +239,7 @@ module rosendale_gfp
     .abort_desc_client (5'd0),
     .discarded_frames  (discarded_frames),
     .null_beats        (null_beats),
+    .beat_waiting      (beat_waiting),
     .wake              (wake_ingress)
   );
 
@@ -251,6 +255,8 @@ module rosendale_gfp
   logic [31:0]  desc_rd_data;
   logic         desc_written_valid;
   logic [4:0]   desc_written_client;
+  logic         sched_idle;
+  logic         encap_queue_wake;
 
   queue u_queue (
     .clk                (gclk_queue),
@@ -258,8 +264,9 @@ module rosendale_gfp
     .scan_en            (scan_en),
     .line_clk           (line_root),
     .gate_open          (en_queue),
-    .en_ingress         (en_ingress),
-    .en_encap           (en_encap),
+    .ingress_beat       (beat_waiting),
+    .encap_frame_word   (encap_queue_wake),
+    .sched_idle         (sched_idle),
     .q_wr_valid         (q_wr_valid),
     .q_wr_client        (q_wr_client),
     .q_wr_word          (q_wr_word),
@@ -297,6 +304,7 @@ module rosendale_gfp
   logic [11:0]        next_len;
   logic [7:0]         next_words;
   logic [6:0]         next_start;
+  logic               next_coming;
 
   sched #(
     .NUM_VCG(NUM_VCG)
@@ -309,6 +317,7 @@ module rosendale_gfp
     .client_en            (client_en),
     .client_weight        (client_weight),
     .client_config_changed(client_config_changed),
+    .client_write         (client_write),
     .desc_written_valid   (desc_written_valid),
     .desc_written_client  (desc_written_client),
     .desc_rd_valid        (desc_rd_valid),
@@ -326,6 +335,8 @@ module rosendale_gfp
     .frame_start_client   (frame_start_client),
     .frame_done_valid     (frame_done_valid),
     .frame_done_client    (frame_done_client),
+    .next_coming          (next_coming),
+    .idle                 (sched_idle),
     .wake                 (wake_sched)
   );
 
@@ -353,8 +364,12 @@ module rosendale_gfp
   logic [4:0]  fifo_rd_vcg;
   logic        fifo_wr_valid;
   logic [4:0]  fifo_wr_vcg;
+  logic [6:0]  fifo_wr_address;
+  logic        fifo_wr_end;
+  logic [2:0]  fifo_wr_end_byte;
   logic        flush_valid;
   logic [4:0]  flush_vcg;
+  logic [3:0]  flush_unsent;
   logic        flush_done_valid;
   logic [4:0]  flush_done_vcg;
   logic        encap_active;
@@ -372,8 +387,12 @@ module rosendale_gfp
     .fifo_rd_vcg       (fifo_rd_vcg),
     .fifo_wr_valid     (fifo_wr_valid),
     .fifo_wr_vcg       (fifo_wr_vcg),
+    .fifo_wr_address   (fifo_wr_address),
+    .fifo_wr_end       (fifo_wr_end),
+    .fifo_wr_end_byte  (fifo_wr_end_byte),
     .flush_valid       (flush_valid),
     .flush_vcg         (flush_vcg),
+    .flush_unsent      (flush_unsent),
     .flush_done_valid  (flush_done_valid),
     .flush_done_vcg    (flush_done_vcg),
     .refill_busy       (refill_busy),
@@ -393,6 +412,7 @@ module rosendale_gfp
     .next_len          (next_len),
     .next_words        (next_words),
     .next_start        (next_start),
+    .next_coming       (next_coming),
     .frame_start_valid (frame_start_valid),
     .frame_start_client(frame_start_client),
     .frame_done_valid  (frame_done_valid),
@@ -401,6 +421,7 @@ module rosendale_gfp
     .free_client       (free_client),
     .free_words        (free_words),
     .aborted_frames    (aborted_frames),
+    .queue_wake        (encap_queue_wake),
     .wake              (wake_encap)
   );
 
@@ -443,12 +464,17 @@ module rosendale_gfp
     .fifo_rd_vcg           (fifo_rd_vcg),
     .fifo_wr_valid         (fifo_wr_valid),
     .fifo_wr_vcg           (fifo_wr_vcg),
+    .fifo_wr_address       (fifo_wr_address),
+    .fifo_wr_end           (fifo_wr_end),
+    .fifo_wr_end_byte      (fifo_wr_end_byte),
     .flush_valid           (flush_valid),
     .flush_vcg             (flush_vcg),
+    .flush_unsent          (flush_unsent),
     .flush_done_valid      (flush_done_valid),
     .flush_done_vcg        (flush_done_vcg),
     .encap_active          (encap_active),
     .refill_busy           (refill_busy),
+    .register_access       (regs_dist_wake),
     .dist_enable           (dist_enable),
     .cal_swap_req          (cal_swap_req),
     .cal_swap_bank         (cal_swap_bank),
@@ -506,6 +532,7 @@ module rosendale_gfp
     .discarded_frames      (discarded_frames),
     .aborted_frames        (aborted_frames),
     .null_beats            (null_beats),
+    .client_write          (client_write),
     .dist_wake             (regs_dist_wake)
   );
 

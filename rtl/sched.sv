@@ -13,6 +13,7 @@ module sched
   input  logic [NUM_CLIENTS-1:0]      client_en,
   input  logic [NUM_CLIENTS-1:0][3:0] client_weight,
   input  logic                        client_config_changed,
+  input  logic                        client_write,
 
   input  logic                        desc_written_valid,
   input  logic [4:0]                  desc_written_client,
@@ -34,6 +35,8 @@ module sched
   input  logic                        frame_done_valid,
   input  logic [4:0]                  frame_done_client,
 
+  output logic                        next_coming,
+  output logic                        idle,
   output logic                        wake
 );
 
@@ -58,6 +61,7 @@ module sched
   logic                        search_stale;
   logic [4:0]                  previous;
   logic [3:0]                  previous_count;
+  logic [3:0]                  previous_weight;
 
   // pick stage
   logic                        pick_valid;
@@ -226,18 +230,18 @@ module sched
       search_stale <= retry_mask_wide[chosen_vcg];
       previous <= chosen_previous;
       previous_count <= chosen_count;
+      previous_weight <= (client_weight[chosen_previous] == 4'd0) ? 4'd1 : client_weight[chosen_previous];
     end
   end
 
-  // weighted round robin pick
-  logic [3:0]                  previous_weight;
+  // Weighted round robin pick. The weight is taken with the eligible
+  // clients, so a pick never mixes the fields of two client writes.
   logic                        repeat_previous;
   logic [4:0]                  next_after;
   logic                        next_found;
   logic [4:0]                  picked;
   logic [3:0]                  picked_count;
 
-  assign previous_weight = (client_weight[previous] == 4'd0) ? 4'd1 : client_weight[previous];
   assign repeat_previous = search_eligible[previous] & (previous_count < previous_weight);
 
   // The search wraps all the way round, ending on the previous client.
@@ -363,10 +367,24 @@ module sched
   assign next_words = desc_rd_data[19:12];
   assign next_start = desc_rd_data[26:20];
 
-  // clock request
+  // A delivery in the next cycle needs the encapsulator's clock.
+  assign next_coming = deliver_valid[DESC_RD_LATENCY-2];
+
+  // Clock request. A client register write wakes the region in the cycle it
+  // is performed, because the new values and client_config_changed reach
+  // the region in the next.
   assign wake = (|(next_req & ~outstanding & ~tried)) | (|candidates)
               | search_valid | pick_valid | (|deliver_valid) | (|outstanding)
-              | desc_written_valid | frame_done_valid | client_config_changed;
+              | desc_written_valid | frame_done_valid | client_config_changed
+              | client_write;
+
+  // Idle: no pick under way, and every requesting VCG already searched in
+  // vain since the last event that can make a client eligible. Used by the
+  // queue's gate assertions.
+  assign idle = ~search_valid & ~pick_valid & (deliver_valid == '0) & (outstanding == '0)
+              & ((next_req & ~tried) == '0) & ((next_req_q & ~tried) == '0)
+              & ~desc_written_valid & ~frame_done_valid & ~frame_start_valid
+              & ~client_config_changed & ~client_write;
 
   // no work while the region clock is stopped
   a_sched_clock_on : assert property (

@@ -52,12 +52,86 @@ swap request or a status clear always finds the distributor running.
 
 The enable registers also leave the gates open while the region is in reset.
 Without this, the gated flops would never see the clock edge that resets them,
-since no flop has an asynchronous reset.
+since no flop has an asynchronous reset. In every cycle that follows a cycle
+in which the region's synchronized reset is asserted, its enable is high. The
+reset of region 1 is ``line_rst_n`` or ``fab_rst_in_line_n``, and that of the
+other regions is ``line_rst_n``.
+
+Outside reset, a gate must be closed once its region has been idle for a
+fixed number of cycles. The table gives, for each region, the idle condition
+of a cycle and the number N. When the condition has held in N cycles in a
+row, the enable is low in the next cycle. It stays low until the region has
+work again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 70 8
+
+   * - Gate
+     - The region is idle in a cycle when
+     - N
+   * - ``en_ingress``
+     - neither reset of region 1 is asserted, the ingress FIFO is empty as
+       seen in clk_line (the synchronized write pointer equals the read
+       pointer), no beat is being read, held or offered to the queue, no
+       descriptor or discard waits, no credit report is owed to any client, no
+       client has a word or a descriptor in the rings, and no free, frame
+       start or abort arrives or waits to be applied
+     - 5
+   * - ``en_queue``
+     - no word or descriptor write is offered, no ring or descriptor read is
+       requested, the write buffer and the descriptor holding register are
+       empty, no bank or table access is in flight, the ingress beat register
+       is empty, the encapsulator's context stage holds no word of a VCG with
+       a client frame in progress or picked, no aborted frame is being
+       released, and in the scheduler no search, pick or delivery is under
+       way, every VCG that requests a frame has been searched without result
+       since the last event that can make a client eligible, and no
+       descriptor write, ``frame_start_valid``, ``frame_done_valid`` or CLIENT
+       register write arrives or is performed
+     - 4
+   * - ``en_encap``
+     - no word is in the pipeline from the select to the scramble stage, no
+       flush is being handled, every VCG FIFO is full (8 words) or its VCG is
+       held by a flush, the distributor reads no FIFO word and has no refill or
+       flush due (``fifo_rd_valid`` and ``refill_busy`` low), and no pick
+       arrives or is due in the next cycle
+     - 16
+   * - ``en_dist``
+     - ``map_req`` was low in the last two cycles and no answer is in the
+       output pipeline, the calendar read-ahead issues no read and has none in
+       flight, no refill or flush is due or in flight, no calendar access or
+       register access is in progress, and no word is in the encapsulator's
+       pipeline
+     - 16
+
+N is the hold of each region's wake after its last work, plus the enable
+register. A VCG without traffic holds no gate open. These are the usual
+cases:
+
+- After reset, with no client enabled, the distributor disabled, no traffic
+  and no register access, the ingress closes once it has reported the free
+  space of every client. The scheduler searches each requesting VCG once and
+  region 2 closes. The encapsulator fills every VCG FIFO with idle frames and
+  the distributor fills every window, and then both close.
+- With the distributor enabled and the mapper requesting but no client
+  traffic, regions 1 and 2 stay closed. Region 4 runs on the requests, and
+  region 3 runs while the distributor takes words of any VCG, which then
+  carry idle frames.
+- With traffic on some VCGs only, each region runs as that traffic needs.
+  The scheduler stops searching a VCG whose clients have no frame, and a
+  VCG without timeslots keeps its FIFO and window full, so neither keeps a
+  gate open. The ingress runs while any client has words in the rings,
+  including frames that wait for a disabled client or for a VCG without
+  timeslots.
 
 The enables ``en_ingress``, ``en_queue``, ``en_encap`` and ``en_dist`` are
-outputs of ``clocks``. A unit compares its incoming work against its own
-enable in an assertion clocked by ``line_root``. This assertion fails when work
-arrives at an edge that the gate blocks.
+outputs of ``clocks``. Each unit checks its own enable in three assertions
+clocked by ``line_root``. The first fails when work arrives at an edge that
+the gate blocks, the second when the enable is high after N idle cycles, and
+the third when the enable is low in a cycle after one in reset. The queue
+checks region 2 with the scheduler's idle condition, which the scheduler
+passes to it.
 
 Ungated flops
 ~~~~~~~~~~~~~
@@ -171,9 +245,13 @@ Queue wake
 
 The queue raises ``wake`` whenever it has input, a buffered write, a held
 descriptor or a read in its pipeline, for three cycles after that, and
-whenever the ingress or encapsulator gate is open. The last term is needed
-because those regions can present a request in the cycle after any of their
-edges, which is too late for the queue to wake on the request itself.
+whenever the ingress beat register holds a beat or the encapsulator's
+context stage holds a word of a VCG with a client frame in progress or picked
+(or an aborted frame is being released). These two terms are needed because
+that beat can reach the write port, and that word can bring a read, a
+``frame_start_valid`` or a ``frame_done_valid``, in the next cycle, which is
+too late for the region to wake on the request itself. Words of idle frames
+and frames that wait for a VCG without timeslots do not wake the region.
 
 Scheduler
 ---------
@@ -193,7 +271,8 @@ increases by one. Otherwise the first eligible client after the pointer is
 picked, in increasing ID order and wrapping from 31 to 0, and the count is set
 to 1. The search ends at the pointer itself, so a single eligible client is
 picked again whatever its weight. A weight of 0 counts as 1. The weight is that
-of the client at the pointer, read at the time of the pick.
+of the client at the pointer, read in the same cycle as the eligible clients,
+so one pick never mixes the fields of two CLIENT writes.
 
 For example, with clients 1, 2 and 3 on one VCG at weights 2, 0 and 1 and
 every client backlogged, the picks are 1, 1, 2, 3, 1, 1, 2, 3.
@@ -211,7 +290,7 @@ Cycle  Step
 =====  ==============================================================
 t      ``next_req`` bit high at the input, registered
 t + 1  choose a requesting VCG in the order given below, and
-       register its eligible clients, pointer and count
+       register its eligible clients, pointer, count and weight
 t + 2  pick, update the pointer and the count of consecutive picks
 t + 3  descriptor read of the picked frame, update the client counts
 t + 6  ``next_valid`` with the client, VCG and descriptor fields
@@ -313,7 +392,9 @@ by the register unit:
   refused calendar access. A write of 1 to STATUS_CLEAR[0] clears both.
   Clearing takes priority over a new event in the same cycle.
 - CLIENT writes update ``client_vcg``, ``client_en`` and ``client_weight`` at
-  once, and raise ``client_config_changed`` for two cycles.
+  once, and raise ``client_config_changed`` for two cycles. ``client_write``
+  is high in the cycle of the write and wakes region 2, so that the scheduler
+  runs when the new values arrive.
 - Calendar addresses above word 191, unaligned addresses and unused addresses
   read as 0 and ignore writes. A low-half calendar write only loads the held
   low half. A high-half write sends {high, held low} to the distributor, so

@@ -233,6 +233,18 @@ flush_done_valid. The distributor ignores fifo_wr_valid of a VCG while it is
 flushed. The distributor then clears the VCG's FIFO count. The VCG
 fills again and its stream restarts with an idle frame.
 
+Frames whose last byte is already in the FIFO or window are lost with them
+and are counted in ABORTED. The encapsulator marks each word that holds the
+last byte of a client frame (fifo_wr_end, with the byte's place in
+fifo_wr_end_byte). A word holds at most one such byte, since a client frame
+takes at least 13 bytes. The distributor keeps the mark of each FIFO word,
+moves it to the window word when it reads the word, and counts, for each VCG
+and in every cycle, the marked FIFO words and the marked window bytes at or
+after the commit pointer. The count of the flushed VCG goes with flush_valid
+(flush_unsent), and the encapsulator adds it to ABORTED together with the
+frames that it aborts. A flush comes a full calendar cycle after the VCG's
+last beat, so the count is steady long before it is taken.
+
 Calendar access
 ~~~~~~~~~~~~~~~
 
@@ -359,7 +371,8 @@ Events
        when a ring word and the frame's last ring word finish in the same word;
        a flush frees all ring words left in the dropped frames
    * - ABORTED
-     - one for the frame in progress and one for the next frame, when a flush
+     - one for the frame in progress, one for the next frame and one for each
+       frame whose last byte is still in the VCG's FIFO or window, when a flush
        drops them
 
 Events of a flush share the event ports and go out in cycles that the context
@@ -378,16 +391,17 @@ Clock gating
        read-ahead not full, a refill possible, a flush or access in progress,
        and 15 cycles after the last of these (WAKE_HOLD_CYCLES)
    * - encapsulator
-     - refill_busy from the distributor, a VCG without a next frame, a FIFO
-       with room, words in the pipeline, a flush in progress, and 15 cycles
-       after the last of these
+     - refill_busy from the distributor, a pick due from the scheduler
+       (next_coming), a FIFO with room, words in the pipeline, a flush in
+       progress, and 15 cycles after the last of these
 
 The distributor's own input registers raise ``wake`` a cycle before the
 request stage needs its clock. The top must also OR the register port's
 ``dist_wake`` into the distributor's wake, because CAL_SWAP and STATUS_CLEAR
 reach the distributor as one-cycle pulses. Each unit asserts, on the ungated
 clock, that its clock is enabled in every cycle in which one of its inputs
-brings work.
+brings work, that it is closed after the idle cycles given in section Gate
+enables, and that it is open in each cycle after one in reset.
 
 Signals between the units
 -------------------------
@@ -407,6 +421,24 @@ Signals between the units
    * - refill_busy
      - distributor, encapsulator
      - a refill pick or a flush is possible
+   * - fifo_wr_address[6:0], fifo_wr_end, fifo_wr_end_byte[2:0]
+     - encapsulator, distributor
+     - with fifo_wr_valid, the memory word and whether it holds the last byte
+       of a client frame, and where
+   * - flush_unsent[3:0]
+     - distributor, encapsulator
+     - with flush_valid, the frames whose last byte is still in the VCG's
+       FIFO or window
+   * - next_coming
+     - scheduler, encapsulator
+     - a pick will be delivered in the next cycle
+   * - queue_wake
+     - encapsulator, queue
+     - a word of a VCG with a client frame in progress or picked is in the
+       context stage, or an aborted frame is being released (region 2 wake)
+   * - register_access
+     - register port, distributor
+     - a register access is in progress, used in assertions
    * - gate_open
      - clocks, both
      - the region's registered gate enable, used in assertions

@@ -216,6 +216,15 @@ All ports are on ``gclk_ingress`` unless noted.
      - out
      - 16 each
      - DISCARDED and NULL_BEATS, saturating
+   * - beat_waiting
+     - out
+     - 1
+     - the beat register holds a beat, a queue write may follow in the next
+       cycle (region 2 wake)
+   * - gate_enable
+     - in
+     - 1
+     - region 1 gate enable from the clocks unit, used in assertions
    * - wake
      - out
      - 1
@@ -410,6 +419,12 @@ cycles. The ingress takes 22.1 of them, so
 
   d_pb + T_pick <= 40.9 clk_line cycles (32.9 ns).
 
+The testbench measures the loop as built. With one client alone on the whole
+line and 1,536-byte frames, line rate holds while the packet buffer answers
+within d_pb = 20 clk_fab cycles (25.6 ns, 31.8 clk_line cycles) and is lost
+from 21 cycles on (test=one_vcg), so T_pick is about 9 clk_line cycles. The
+interface specification gives 20 cycles as the packet buffer's bound.
+
 If the packet buffer answers within one clk_fab cycle, line rate holds up to
 about 1,840 - 8 T_pick bytes (1,744 bytes for T_pick = 12). Frames of 1,024
 bytes and less never wait for word credits, because two of them fit in a ring.
@@ -446,7 +461,9 @@ region through the FIFO compare, and the beat waits in the FIFO meanwhile.
 An assertion on ``clk_ungated`` rebuilds the gate enable from ``wake`` and the
 crossing reset. It fails if free_valid, frame_start_valid or abort_desc_valid
 is high at an edge that the gate blocks. Both resets that reach region 1 open
-its gate through the clocks unit.
+its gate through the clocks unit. Two more assertions check the clocks unit's
+enable itself: it is low after five idle cycles of the region (section Gate
+enables), and high in each cycle after one in which either reset is asserted.
 
 Resets
 ------
