@@ -47,9 +47,24 @@ for {set round 0} {$round < 4} {incr round} {
     set tap_total [expr {$rows * (2 + floor($core_width / $::env(TAP_DISTANCE) / 2.0)) * $tap_area}]
 }
 set margin $::env(CORE_MARGIN)
+
+# Hold the die to the slice's share of the tiling
+# Where 53% of the core would need a larger die, the core is shrunk to the largest at the same ratio that fits,
+# and the start rises above 53%, which the check below holds to its tolerance.
+set die_area [expr {($core_width + 2 * $margin) * ($core_height + 2 * $margin)}]
+if {$die_area > $::env(DIE_AREA_LIMIT)} {
+    set ratio $::env(CORE_WIDTH_TO_HEIGHT)
+    set fit [expr {(-2 * $margin * (1 + $ratio) + sqrt(pow(2 * $margin * (1 + $ratio), 2)
+        - 4 * $ratio * (4 * $margin * $margin - $::env(DIE_AREA_LIMIT)))) / (2 * $ratio)}]
+    set core_height [expr {$row_height * floor($fit / $row_height)}]
+    set core_width [expr {$site_width * floor(($core_height * $ratio) / $site_width)}]
+    puts [format "floorplan: 53%% would need a die of %.0f um2, over the %s um2 of the slice, so the core is shrunk" \
+        $die_area $::env(DIE_AREA_LIMIT)]
+}
 puts [format "floorplan: %.0f um2 of cells, %.0f um2 more for %d scan flops, %.0f um2 of taps and %.0f um2 of macros" \
     $cell_area $scan_growth $flops $tap_total $macro_area]
-puts [format "floorplan: %.1f%% of a core of %.3f x %.3f um, die %.3f x %.3f um" $::env(CORE_UTILIZATION) \
+puts [format "floorplan: %.1f%% of a core of %.3f x %.3f um, die %.3f x %.3f um" \
+    [expr {100 * ($cell_area + $scan_growth + $macro_area + $tap_total) / ($core_width * $core_height)}] \
     $core_width $core_height [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
 
 initialize_floorplan -site asap7sc7p5t \

@@ -224,6 +224,11 @@ class Def:
                     self.net_wire_layers.add(words[j + 1])
 
 
+def cell_family(master):
+    """A cell's function without its drive and threshold flavour, since repair may resize the scan output gates."""
+    return re.sub(r"x[0-9p]+_ASAP7_75t_[A-Z]+$", "", master or "")
+
+
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
@@ -322,7 +327,8 @@ class Netlist:
             current = front.pop()
             ports.extend(self.ports(current))
             for inst, pin in self.loads(current):
-                if (self.is_repeater(inst) or self.master(inst) == gate) and pin == "A":
+                if (self.is_repeater(inst) or (gate and cell_family(self.master(inst)) == cell_family(gate))) \
+                        and pin == "A":
                     out = self.net_of.get((inst, "Y"))
                     if out:
                         front.append(out)
@@ -556,7 +562,7 @@ def check_chains(report, config, design, netlist, stage):
         driver = netlist.driver(output) if output else None
         while driver and netlist.is_repeater(driver[0]):
             driver = netlist.driver(netlist.net_of.get((driver[0], "A"), ""))
-        if driver is None or netlist.master(driver[0]) != gate \
+        if driver is None or cell_family(netlist.master(driver[0])) != cell_family(gate) \
                 or netlist.source_through_buffers(netlist.net_of.get((driver[0], "B"), "")) != "scan_en":
             problems.append(f"scan_out[{index}] is not gated by scan_en")
         domains = {domain.get(f) for f in chain}
