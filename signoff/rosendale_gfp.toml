@@ -1,9 +1,10 @@
 include = "signoff/rosendale_gfp.limits.toml"
 design = "design.json"
 
-# The flow's results folder; make signoff passes its own
+# The flow's results folder, and the views that make views builds from it; make signoff passes its own
 [vars]
 results = "build/flow"
+views = "$results/views"
 
 [files]
 synth = "$results/synth.v"
@@ -97,3 +98,20 @@ scheme = "qualified"
 from = ["u_ingress_line.credit_slot"]
 to = ["u_ingress_fab.event_absolute", "u_ingress_fab.event_client", "u_ingress_fab.event_desc", "u_ingress_fab.event_words"]
 reason = "credit events are held in the line side's slots until the synchronized Gray write pointer shows them to clk_fab"
+
+# Views committed for integration, equal to the ones make views builds
+[[rebuilt]]
+committed = "views/rosendale_gfp.lef"
+built = "$views/rosendale_gfp.lef"
+
+[[rebuilt]]
+committed = "views/rosendale_gfp_SS.lib"
+built = "$views/rosendale_gfp_SS.lib"
+
+[[rebuilt]]
+committed = "views/rosendale_gfp_TT.lib"
+built = "$views/rosendale_gfp_TT.lib"
+
+[[rebuilt]]
+committed = "views/rosendale_gfp_FF.lib"
+built = "$views/rosendale_gfp_FF.lib"
