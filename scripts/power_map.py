@@ -177,7 +177,7 @@ def main():
     second = np.unravel_index(np.argmax(far), far.shape)
     print(f"power-map: next hottest point more than {args.window:g} um from the keep-out, x {second[0] * step:.0f} "
           f"y {second[1] * step:.0f} um, {far[second] * 1000:.2f} mW, "
-          f"{100 * (window[peak] / far[second] - 1):.0f}% below the hottest", flush=True)
+          f"{100 * (1 - far[second] / window[peak]):.0f}% below the hottest", flush=True)
     for length in (60.0, 80.0, 100.0):
         wide = windows(length)
         top = np.unravel_index(np.argmax(wide), wide.shape)
