@@ -44,10 +44,10 @@ equiv: $(RESULTS_DIR)/3_place.odb
 	@mkdir -p build/equiv
 	tools/equiv.sh build/equiv $(SYNTH_SOURCES) 2>&1 | tee build/equiv/equiv.log
 
-# Function checks: lock, design, bench and mutants
+# Function checks: lock, design, bench, mutants and coverage
 .PHONY: function
 function:
-	signoff run signoff/rosendale_gfp.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/rosendale_gfp.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # Reference model against its known answers
 .PHONY: model-selftest
