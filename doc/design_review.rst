@@ -5,9 +5,11 @@ Design review table
 The plan was reviewed against the requirements alone, before design work, by
 working concrete cases through it, and only faults shown with a failing case are
 listed. A second review of the fixed plan found DR-16 to DR-20, and a bench run on
-the built design found DR-21. Each fault below is fixed in the design, and the
-fixes are stated in the design specification and the interface specification as
-the RTL builds them.
+the built design found DR-21. A review of the frozen design found DR-22 to DR-25
+in the RTL, and a review of the revised floorplan, which moved the keep-out and
+the ingress FIFOs, found DR-26 to DR-31. Each fault below is fixed in the design,
+or the entry says what stays open, and the fixes are stated in the design
+specification and the interface specification as the RTL builds them.
 
 The last column names what covers each fault now. Testbench runs are named after
 their plusargs (test=calendar,seed=1 is the run with +test=calendar +seed=1), and
@@ -139,29 +141,25 @@ entry says so and names what will.
      - About 8,000 scan flops of 0.36 um2 and about 15,000 hold buffers on the
        roughly 3,000 SRAM inputs take cell area past 10,000 um2.
      - minor
-     - The outline is sized at 0.2 um2 a cell, which leaves room for the hold
-       buffers, from the count of the first synthesis.
+     - The outline was first sized at 0.2 um2 a cell. It is now sized from the
+       netlist's own cell area, the growth into scan flops, the taps and the
+       macros at 53%, within the slice's 75,000 um2 (DR-31).
      - * the first synthesis (run record "First synthesis and the number of
          VCGs"): 91,651 cells at 16 VCGs and 81,607 at 12
-       * run rtl-flow-3: outline from 84,945 standard cells, utilization 48.8% at
-         the floorplan and 49.9% placed
-       * hold repair: not covered yet, the growth it brings will be known from the
-         first routed run
+       * run fp-1: 53.2% at the floorplan, 56% of the core after routing and
+         hold repair, routed clean
    * - DR-11
      - The power-density peak in the north-west falls on a bank, which the keep-out
        must not overlap.
      - minor
-     - The keep-out stays in the gap between the first two north pairs, and the banks
-       are re-placed around it if the power map moves the site.
-     - * run rtl-flow-3: the placed-design check finds the keep-out between the
-         first and second north pairs, with no cell, row or M1 to M4 supply shape
-         in it
-       * run power-map-1 (``scripts/power_map.py`` on the workload power of run
-         signoff-2): not confirmed. The keep-out's 40 um window holds 2.57 mW,
-         21% of the hottest point (12.49 mW, by the VCG FIFO memory in the
-         south-east), and the hottest points without a macro lie beside the
-         west ingress FIFOs. The banks have not been re-placed; the site is
-         open
+     - The keep-out first stayed in the gap between the first two north pairs,
+       which the first power map did not confirm (2.57 mW in its window against
+       12.49 mW at the VCG FIFO memory, run power-map-1). The ingress FIFOs now
+       stand west, east and south of the keep-out north-west of the centre, with
+       no bank beside it, and make the hot spot there.
+     - * ``make check-floorplan``: keep-out north-west of the centre, no cell,
+         row or M1 to M4 supply shape in it, the three FIFOs at its sides
+       * run fp-1 and the closing sign-off run: ``make power-map`` passes
    * - DR-12
      - The first syncs after a reset have no prediction to match and would count as
        errors. A late sync contradicts a swap that has already been taken.
@@ -277,6 +275,124 @@ entry says so and names what will.
          timeslot while 176 CLIENT writes make the idle VCGs search and find
          nothing; 8.00 bytes a cycle, and 7.95 with the last-place rule for a
          fruitless search taken out
+   * - DR-22
+     - A VCG is flushed while whole frames sit in its FIFO and window, their
+       tails already past the encapsulator. They are dropped with the FIFO, and
+       ABORTED counts only the frame in progress and the picked next frame
+       (abort_tail on the frozen RTL: ABORTED reads 0 where 6 frames never came
+       out whole).
+     - serious
+     - The distributor keeps a frame-end mark for each VCG FIFO word and window
+       word, and a flush adds every frame whose last byte was not yet sent on
+       map_data. Every frame taken on s_axis is then sent whole, discarded,
+       aborted or still queued (interface specification, section Flush).
+     - * test=abort_tail,seed=1: two flushes with whole frames in the FIFO and
+         window, ABORTED equal to the frames that never came out whole (6 of 6)
+       * test=flush,seed=1 and test=calendar,seed=1: the same accounting, exact
+         (15 of 15 in flush; 11 on the frozen RTL)
+   * - DR-23
+     - The block is idle after reset, with no client and the distributor
+       disabled. The encapsulator's gate stays open, because its wake holds
+       every VCG's standing request for a next frame, and the queue's gate stays
+       open because its wake holds the other regions' enables. The mutants
+       clocks.sv:96 (ingress gate held open) and clocks.sv:108 (queue gate
+       opened a cycle late in reset) survive every run.
+     - minor (power)
+     - Each gate closes after its region has been idle for a stated number of
+       cycles (4 to 16), and each unit asserts that rule and that its gate is
+       open in every cycle after its reset (design specification, section Gate
+       enables).
+     - * every run: the four units' gate assertions; clocks.sv:96 fails in every
+         run
+       * test=resets_line,seed=1: rst_line_n while the block is idle, after the
+         gates have closed; clocks.sv:108 fails there
+   * - DR-24
+     - The credit return time was not specified, and the loop's figure rested on
+       an assumed T_pick. A two-cycle delay of one client's credit reports
+       (mutant ingress_line.sv:502) left line rate at 7.995 bytes a cycle and
+       survived.
+     - minor
+     - The interface specification gives the return time of a one-beat frame's
+       credits in an idle block (22 to 24 clk_fab cycles) and the packet buffer's
+       bound for line rate (20 clk_fab cycles, lost from 21), both measured.
+     - * test=one_vcg,seed=1: 64 one-beat frames returned in 22 to 24 cycles, and
+         1,536-byte frames at line rate with the packet buffer answering in 20
+         cycles; the mutant returns in 21 and fails
+   * - DR-25
+     - A CLIENT write enables a client on a busy VCG. The write takes effect in
+       clk_line before cfg_ack, so a frame can be picked on the new VCG before
+       the acknowledge, and the checker, which took the write at cfg_ack, would
+       name the wrong VCG. The scheduler also took the weight a cycle after the
+       enable and VCG, so one pick could mix the old and the new value.
+     - minor
+     - A write takes effect at one frame boundary of the client between cfg_req
+       and cfg_ack, all fields together (interface specification, section
+       Scheduling), and the checker places that boundary in the client's frame
+       order. The scheduler takes the weight with the enable and VCG.
+     - * test=client_moves,seed=1: 60 enables and moves of a backlogged client
+         between two busy VCGs, 1,033 frames checked; the checker fails on a
+         wrong VCG and on a scheduler that applies the write a frame late
+   * - DR-26
+     - The hot spot rule rests on estimates. Most of the hot spot's power is the
+       three ingress FIFOs' own, from typical-only views and the limits'
+       figures. With windows of 25 to 35 um the hottest point lies over the VCG
+       FIFO memory, and the section wrongly said that the ingress FIFOs draw the
+       most for their size (the VCG FIFO memory draws 8.9 mW, they 8.0).
+     - minor
+     - The window is the keep-out with 7.5 um around it, and the map prints the
+       next hottest point and, for information, the hottest point with windows
+       of 60 to 100 um. The text names the four register files as the densest
+       macros. The estimate itself stays, as for the drop.
+     - * run fp-1: hottest point 4.4 um from the keep-out's centre (16.13 mW),
+         next 12.95 mW at the VCG FIFO memory
+       * the closing sign-off run: ``make power-map``
+   * - DR-27
+     - The first rule passed a hottest point up to 20 um from the keep-out's
+       centre, 7.5 um outside the keep-out, and the section quoted a figure
+       that the committed script could not reproduce.
+     - minor
+     - The hottest point must lie inside the keep-out itself, and every figure
+       comes from ``make power-map`` on a routed layout and sign-off's
+       instance power.
+     - * run power-map-2: pd-final-6 fails the rule
+       * run fp-1 and the closing sign-off run: pass
+   * - DR-28
+     - The first route of fp-1 ends with two M5 shorts. The obstruction that
+       keeps vias off the east FIFO's pin edge covers a supply strap (x 55.38 um
+       inside the edge at x 54.78 to 55.78 um).
+     - serious
+     - The route script leaves the straps that cross a pin edge out of the
+       obstruction.
+     - * run fp-1, second route: no violation; every later layout the same
+   * - DR-29
+     - The trunk and budget tables no longer describe the layout. The farthest
+       sink is about 380 um from the clk_line pin, against the 270 um budgeted,
+       the gates sample their enables 190 to 210 ps ahead of the leaves, not
+       140, and the VCG FIFO memory's write clock, 58 um from the nearest leaf,
+       is the latest pin (skew 69.8 ps at SS, 8 ps less margin than before).
+     - minor
+     - The trunk plan is generated from the routed layout by ``make
+       trunk-plan`` and shown in the design specification for the closing run,
+       which fails at 350 ps or 80 ps. The budget table stays as the plan, with
+       the measured figures beside it.
+     - * the closing sign-off run: ``make trunk-plan``
+   * - DR-30
+     - The design specification's section Power and IR drop still placed the
+       keep-out between the north bank pairs.
+     - minor
+     - Rewritten for the new floorplan, with the drop of the layout.
+     - * run fp-1-ir: 1.45% on VDD and 1.53% on VSS at the south FIFO
+   * - DR-31
+     - The die has 562 um2 of margin under the slice's 75,000 um2 at NUM_VCG =
+       12, about a fifth of a VCG's area, so larger settings do not fit, and the
+       plan still said that 12 to 16 work. The RTL changes of DR-22 to DR-25 then
+       added 3.8% of cells, and 53% would need 75,349 um2.
+     - minor
+     - The outline is held to the slice's die where 53% would exceed it, and
+       the start (53.5%) is checked to stay within 1 point of 53%. The
+       specification states that only NUM_VCG = 12 fits the slice as built.
+     - * run fp-2: 53% needs 75,349 um2
+       * the closing layout: die 74,902 um2 at 53.5%
 
 Two limits of the design as built were found in the RTL after the review, and the
 specifications state them:

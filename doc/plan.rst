@@ -44,12 +44,15 @@ The number of VCGs is the top-level parameter NUM_VCG, 12 by default. It was set
 after the first synthesis (run record "First synthesis and the number of VCGs"),
 which gave 91,651 cells at 16 VCGs and 81,607 at 12. Both lie far above the 50,000
 first estimated, so NUM_VCG is 12, the lowest setting that the statement of work
-accepts. On the frozen RTL the count at 12 is 84,777 cells (run signoff-2).
+accepts. The RTL was frozen at 84,777 cells (run signoff-2), and the changes of a
+review after the freeze (design review DR-22 to DR-25) bring it to 87,726.
 
-Settings from 12 to 16 work, with a FIFO of 8 words for each VCG. Settings from 17
-to 20 give each VCG a FIFO of 6 words, which the window model shows running dry for
-a VCG that is read in every cycle (section Window size). They are therefore not
-supported as built.
+The RTL works with settings from 12 to 16, with a FIFO of 8 words for each VCG.
+Settings from 17 to 20 give each VCG a FIFO of 6 words, which the window model shows
+running dry for a VCG that is read in every cycle (section Window size), so they
+are not supported as built. Only 12 fits the slice's outline: the die of 12 VCGs
+already fills the 75,000 um2 of the four-slice tiling (section Outline), and each
+further VCG adds about 3% of area.
 
 
 Units and pipeline
@@ -532,22 +535,20 @@ VDD and on VSS alike. The analysis takes the workload's power for the cells and 
 specification's macro figures on top of the macros' own Liberty power. The fakeram
 views are typical only, so every figure that rests on them is an estimate.
 
-On the routed layout the workload draws 213.4 mW at the typical corner, of which
-168.5 mW are in the macros and 13.1 mW in the clock network. Each ingress FIFO
-draws 8 mW through a macro 8.4 um wide, so the worst drop sits on their supply
-pins at the west edge: 1.44% on VDD and on VSS (run signoff-2). With the upper
-straps at twice their present pitch it was 2.41% (section Power grid).
+On the routed layout of run fp-1 the workload draws 213.8 mW at the typical
+corner, most of it in the macros. Each ingress FIFO draws about 8 mW through a
+macro 8.4 um wide, and the three stand together around the keep-out, so the
+worst drop sits on the south FIFO's supply pins: 1.45% on VDD and 1.53% on
+VSS (run fp-1-ir). With the upper straps at twice their present pitch, on the
+earlier floorplan, it was 2.41% (section Power grid).
 
-The keep-out for the chip's process and thermal monitor is to sit on the slice's
-hot spot. It was placed in the gap between the first and second north pairs, on
-the reasoning that banks on both sides make it the hottest point that holds no
-macro. The first power map does not confirm that (run power-map-1). With the
-macros' figures from the limits spread over their outlines, the gap's 40 um window
-holds 2.57 mW, a fifth of the hottest window (12.49 mW beside the VCG FIFO
-memory). The hottest points without a macro north-west of the centre lie beside
-the ingress FIFOs at the west edge (9.9 mW at x 30 um, y 115 um, and 8.2 mW at
-y 160 um). The macros' power views are typical only, so the map is an estimate,
-and the keep-out has not been moved yet.
+The keep-out for the chip's process and thermal monitor sits on the slice's
+hot spot. The floorplan makes the hot spot there by gathering the three
+ingress FIFOs around it (section Hot spot and keep-out), and the power map of
+the routed layout confirms it: the hottest 40 um window (16.13 mW) is centred
+4.4 um from the keep-out's centre, and the next hottest, over the VCG FIFO
+memory, holds 12.95 mW (run fp-1). The macros' power views are typical only,
+so the map is an estimate.
 
 
 Sign-off
