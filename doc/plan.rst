@@ -430,73 +430,30 @@ small tree near the north edge.
 Trunk plan from the routed layout
 ---------------------------------
 
-With the trunk built as described here (section Clock tree), the routed clk_line
-insertion is 225.1 to 291.9 ps at the slow corner with 66.8 ps of skew, and 149.6
-to 198.2 ps with 48.6 ps at the fast corner (run pd-final-6, ``make clock-report``
-on the extracted routes). Each region's latest leaf and its gate are given below at
-the slow corner. The gate's arrival is at its clock pin on the trunk, and the enable
-slack is the setup slack of the path from the enable register to the gate.
+The trunk plan below is generated from the routed layout with its extracted
+parasitics by ``make trunk-plan``, which ``make signoff`` runs and which fails
+where a figure misses its limit. The figures are those of run pd-final-7, the
+layout of the closing sign-off run.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 12 18 18 18 18
+.. include:: generated/trunk_plan.rst
 
-   * - Region
-     - Sinks
-     - Leaves (ps)
-     - Gate clock pin (ps)
-     - Gate output (ps)
-     - Enable slack (ps)
-   * - ingress
-     - 2,158
-     - 263.4 to 281.0
-     - 95.5
-     - 116.9
-     - 346.9
-   * - queue
-     - 5,721
-     - 262.9 to 285.1
-     - 96.0
-     - 118.3
-     - 350.3
-   * - encap
-     - 2,734
-     - 263.9 to 272.4
-     - 117.0
-     - 142.9
-     - 357.0
-   * - dist
-     - 5,080
-     - 275.8 to 291.9
-     - 132.0
-     - 155.6
-     - 415.1
-   * - ungated
-     - 578
-     - 268.4 to 276.5
-     - (no gate)
-     - (no gate)
-     -
-   * - clk_fab
-     - 1,114
-     - 128.6 to 136.7
-     - (no gate)
-     - (no gate)
-     -
-
-The gate of the dist region is fed at about 132 ps, 36 ps later than the queue's,
-although it is nearer the clk_line pin. The tree script put three delay buffers
-between the trunk and that gate, one ahead of the encapsulator's gate and two ahead
-of the ungated root, to bring their leaves level with the queue's. After routing,
-the regions' latest leaves lie within 20 ps of each other (the script aims at 15 ps
-on the placement's estimates). Every enable slack is above 340 ps, so the enables
-can take more decode logic or a longer wire if a region grows.
+The trunk is shorter than budgeted above. It runs about 150 um on M6 from the
+root mux to the gates, which stand near the middle of the central channel, and
+the dist and encapsulator gates, nearer the pin, are held back by delay buffers
+instead of wire. The regional trees then reach the far sinks (the ingress FIFOs' read
+clocks in the north-west, about 380 um of route from the clk_line pin). The
+latest pin is the VCG FIFO memory's write clock, which stands 40 um from its
+registers so that it does not share a hot window with the descriptor table.
+In shift the same trees hang below scan_clk's own path to the root muxes, so
+the insertion is higher and the skew, taken without removing the common path's
+derates, reaches about 97 ps. The 80 ps limit is judged in func, where the
+trees carry the line and fabric clocks.
 
 Gate-enable budget
 ------------------
 
 A gate samples its enable on the trunk, where the edge arrives about 140 ps before
-the leaves (the gate and the regional tree). An enable decoded across the block in
+the leaves (the gate and the regional tree; 140 to 165 ps in the trunk plan). An enable decoded across the block in
 the cycle before its use would have to reach the gate that much earlier. Each gated
 unit therefore raises its wake a cycle ahead, and the clocks unit registers it on an
 ungated leaf next to the gate (section Gate enables).

@@ -28,3 +28,9 @@ pd-final-6,2026-12-26,final,30.7,0.0,14.6,0,0,40802,104539
 signoff-check-6,2026-12-26,signoff --only,35.0,0.0,13.1,,,,
 signoff-2,2026-12-26,signoff,35.0,0.0,13.1,0,0,40802,104516
 power-map-1,2026-12-26,power map,,,,,,,
+fp-1,2026-12-26,final,27.0,0.0,12.9,0,0,40855,105611
+fp-1-ir,2026-12-26,ir,,,,,,,
+power-map-2,2026-12-26,power map,,,,,,,
+fp-2,2026-12-26,floorplan,,,,,,,
+pd-final-7,2026-12-26,final,24.9,0.0,14.5,0,0,41283,108690
+signoff-check-7,2026-12-26,signoff --only,38.4,0.0,14.1,,,,

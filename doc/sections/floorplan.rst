@@ -31,44 +31,48 @@ more than 1 point from 53%. The estimate counts one tap a row for each
 50 um and two end caps a row, so it misses the end caps where macros cut the
 rows, and the real start is a little above 53%.
 
-The figures are those of run fp-1 (NUM_VCG = 12, the netlist of run
-pd-final-6).
+The die must also stay within 75,000 um2, the slice's share of the four-slice
+tiling. Where 53% would need a larger die, the script shrinks the core to the
+largest at 1.5:1 that fits, and the start rises above 53%. That is the case
+for the current netlist (run pd-final-7), whose changes after the freeze added
+3.8% of cells: 53% would need a die of 75,349 um2.
 
 =======================================  ======================
 Figure                                   Value
 =======================================  ======================
-Standard cells after synthesis           84,777 (12,003 um2)
-Growth of 17,450 flops into scan flops   1,272 um2
-Taps and end caps, estimated             191 um2
+Standard cells after synthesis           87,726 (12,440 um2)
+Growth of 18,046 flops into scan flops   1,316 um2
+Taps and end caps, estimated             192 um2
 Macro area (23 macros)                   25,351 um2
-Core area at 53%                         73,240 um2
-Core, width by height                    331.614 x 220.860 um
-Die, with 1.08 um margin                 333.774 x 223.020 um (74,438 um2)
-Utilization at the floorplan, measured   53.2%
+Die at 53%                               75,349 um2, over the limit
+Core, width by height                    332.478 x 221.670 um
+Die, with 1.08 um margin                 334.638 x 223.830 um (74,902 um2)
+Utilization at the floorplan, measured   53.5%
 =======================================  ======================
 
-The die must stay within 75,000 um2, the slice's share of the four-slice
-tiling. Timing and hold repair add cells after the floorplan, so the
-utilization rises to about 55% after routing.
+On the frozen netlist (84,777 cells, run fp-1) 53% fitted, with a die of
+333.774 x 223.020 um (74,438 um2) and a measured start of 53.2%. Timing and
+hold repair add cells after the floorplan, so the utilization rises to about
+56% after routing.
 
 Regions
 -------
 
-The places are those of run fp-1 and move with the outline.
+The places are those of run pd-final-7 and move with the outline.
 
 ==========================  ==================================  =======================================================
 Region                      Place (um)                          Contents
 ==========================  ==================================  =======================================================
-Ingress corner              x 13.1 to 55.8, y 107.8 to 171.2    three ingress FIFOs west (R0), east (MY) and south (MY)
+Ingress corner              x 13.1 to 55.8, y 108.6 to 172.0    three ingress FIFOs west (R0), east (MY) and south (MY)
                                                                 of the keep-out, fabric logic west and south of them
-Keep-out                    x 21.9 to 46.9, y 141.9 to 166.9    process and thermal monitor, no cells, rows or M1 to M4
+Keep-out                    x 21.9 to 46.9, y 142.7 to 167.7    process and thermal monitor, no cells, rows or M1 to M4
 South bank row              x 65.8 to 259.5, y 1.1 to 85.1      banks 0 to 7 in four facing pairs (MY, R0)
-North bank row              x 65.8 to 259.5, y 137.9 to top     banks 8 to 15 in four facing pairs (R180, MX)
+North bank row              x 65.8 to 259.5, y 138.8 to top     banks 8 to 15 in four facing pairs (R180, MX)
 Pair channels               12 um inside each pair              bank address, write and read registers, hold buffers
-Central channel             y 85.1 to 137.9                     write and read buses, scheduler, clock trunk
+Central channel             y 85.1 to 138.8                     write and read buses, scheduler, clock trunk
 Descriptor column           x 264.5 to 272.9                    descriptor table (R0) at mid-height, VCG FIFO memory
                                                                 (MY) 40 um below it
-East edge                   x 316.0 to 332.7                    calendar banks, R0 below and MX above the middle
+East edge                   x 316.8 to 333.6                    calendar banks, R0 below and MX above the middle
 ==========================  ==================================  =======================================================
 
 Every macro has its pins on M4 along its left edge, with the clock pin at the
@@ -132,6 +136,15 @@ and, for information, where the hottest point lies with windows of 60, 80 and
 the limits, so the map is an estimate. Most of the cluster's power is the
 three FIFOs' own, so the result holds while their power stays in proportion
 to the VCG FIFO memory's, which has the same view.
+
+On the routed layout of run pd-final-7, with the instance power of run
+signoff-check-7 (189.0 mW), the hottest point lies at x 35 um, y 150 um
+(15.92 mW), 0.6 um east and 5.2 um south of the keep-out's centre, and the
+keep-out's own window holds 15.33 mW. The next hottest point more than one
+window away lies over the VCG FIFO memory (12.20 mW, 23% below). With windows
+of 60 to 100 um the hottest point lies 6 to 26 um east and up to 20 um south of
+the keep-out's centre, towards the south FIFO, the east FIFO and the fabric
+logic, just outside the keep-out.
 
 The routed layout of run pd-final-6, with the keep-out between the first two
 north bank pairs, fails the rule: its hottest point lies over the VCG FIFO
@@ -268,19 +281,19 @@ find every cell that it places by query, so the script follows the netlist.
 
 clk_line enters at the middle of the east edge, passes its root mux, and runs
 west along the central channel at mid-height. A BUFx16f stands beside the
-root mux and a second one at x 241 um. The four regional gates and the
+root mux and a second one at x 211 um. The four regional gates and the
 ungated tree's root hang on those two nets. Each gate is placed as far west as
 it can go without lengthening any path from the root to its region's sinks,
-which puts it at the east end of its region's registers:
+which puts it at the east end of its region's registers (run pd-final-7):
 
 ==========  ==========  ==============  =============================
 Region      Gate at x   Clock pins      Delay buffers before the gate
 ==========  ==========  ==============  =============================
-dist        304 um      5,080           3
-ungated     296 um      578             1
-encap       241 um      2,731           2
-ingress     198 um      2,158           1
-queue       172 um      5,660           0
+ungated     291 um      578             1
+dist        284 um      5,657           2
+encap       211 um      2,745           2
+ingress     190 um      2,155           0
+queue       178 um      5,708           0
 ==========  ==========  ==============  =============================
 
 The gates and root muxes are SLVT (ICGx4, AO22x2), and so are the trunk and
@@ -297,22 +310,23 @@ read clocks), that buffer is fed by a branch one or two levels up the tree.
 Insertion and skew include every register and macro clock pin. Skew is the
 latest late arrival less the earliest early arrival, so it carries the 5%
 derates. ``make clock-report CLOCK_DB=build/flow/6_final.odb`` reports them and
-fails over 350 ps or 80 ps. The figures below are those of run pd-final-6 (run
-record "Layout rebuilt on the current RTL").
+fails over 350 ps or 80 ps. The figures below are those of run pd-final-7, the
+layout of the closing sign-off run.
 
 ==================  ==================  ==========  ==========
 Clock and corner    Insertion (ps)      Skew (ps)   Limit
 ==================  ==================  ==========  ==========
-clk_line, SS        225.1 to 291.9      66.8        350, 80
-clk_line, FF        149.6 to 198.2      48.6        350, 80
-clk_fab, SS         111.3 to 136.7      25.4        350, 80
-clk_fab, FF         69.7 to 86.9        17.2        350, 80
+clk_line, SS        214.4 to 289.3      74.9        350, 80
+clk_line, FF        146.1 to 194.3      48.3        350, 80
+clk_fab, SS         128.9 to 163.8      34.9        350, 80
+clk_fab, FF         81.6 to 107.8       26.2        350, 80
 ==================  ==================  ==========  ==========
 
-Each region's insertion, its gate and the gate's enable slack are given in
-section Trunk plan from the routed layout. At the fast corner the enable slacks
-are 539.1 ps (ingress) to 571.6 ps (dist). The gates cover 96% of the clk_line
-flops. The register clock pins' slew is at most 40.0 ps at SS.
+The latest clk_line pin is the VCG FIFO memory's write clock, which stands
+40 um below the descriptor table, away from its registers, so the skew margin
+is 5 ps at SS. Each region's insertion, its gate and the gate's enable slack
+are given in section Trunk plan from the routed layout. The gates cover 96.6%
+of the clk_line flops. The slowest edge inside the trees is 64.4 ps at SS.
 
 Checks
 ------
