@@ -12,6 +12,7 @@ module rosendale_gfp_tb;
   localparam int LINE_RESET_CYCLES = 16;
   localparam int FAB_RESET_CYCLES = 16;
   localparam int CFG_RESET_CYCLES = 8;
+  localparam int IDLE_CYCLES = 400;
   localparam int UNSERVED_LIMIT = 64;
   localparam realtime MAYBE_WINDOW = 200.0;
 
@@ -1748,6 +1749,31 @@ module rosendale_gfp_tb;
     traffic(9, 1'b1, 64, 1200);
     wait_ns(5000.0);
     drain(60000.0);
+    check_counters();
+
+    // rst_line_n with the block idle and every regional gate closed
+    idle_line_reset(cal);
+  endtask
+
+  // Stop the mapper too, because region 4 runs on map_req and region 3 while the
+  // distributor takes words. Restart it in the cycle that releases the reset, so that
+  // the start-up requests after the reset are made as usual. A queue gate left shut
+  // through the reset keeps the scheduler's descriptor indexes, so the frames sent
+  // afterwards come out wrong at the far end.
+  task automatic idle_line_reset(int cal);
+    mapper_started = 1'b0;
+    wait_line(IDLE_CYCLES);
+    $display("[%0.3f ns] rst_line_n for %0d cycles after %0d idle cycles", $realtime, LINE_RESET_CYCLES,
+             IDLE_CYCLES);
+    pulse_line_reset(LINE_RESET_CYCLES);
+    mapper_started = 1'b1;
+
+    // check that traffic flows again
+    reg_expect(REG_CONTROL, 32'h1, 32'h0, "CONTROL after the idle rst_line_n");
+    bring_up(cal);
+    for (int c = 0; c < NUM_CLIENTS; c += 3) traffic(c, 1'b1, 64, 500);
+    wait_ns(4000.0);
+    drain(30000.0);
     check_counters();
   endtask
 
