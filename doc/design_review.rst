@@ -159,7 +159,7 @@ entry says so and names what will.
        no bank beside it, and make the hot spot there.
      - * ``make check-floorplan``: keep-out north-west of the centre, no cell,
          row or M1 to M4 supply shape in it, the three FIFOs at its sides
-       * run fp-1 and the closing sign-off run: ``make power-map`` passes
+       * runs fp-1 and signoff-4: ``make power-map`` passes
    * - DR-12
      - The first syncs after a reset have no prediction to match and would count as
        errors. A late sync contradicts a swap that has already been taken.
@@ -345,7 +345,8 @@ entry says so and names what will.
        macros. The estimate itself stays, as for the drop.
      - * run fp-1: hottest point 4.4 um from the keep-out's centre (16.13 mW),
          next 12.95 mW at the VCG FIFO memory
-       * the closing sign-off run: ``make power-map``
+       * run signoff-4: ``make power-map`` passes, hottest point 5.2 um from
+         the keep-out's centre (15.92 mW), next 23% below
    * - DR-27
      - The first rule passed a hottest point up to 20 um from the keep-out's
        centre, 7.5 um outside the keep-out, and the section quoted a figure
@@ -355,7 +356,7 @@ entry says so and names what will.
        comes from ``make power-map`` on a routed layout and sign-off's
        instance power.
      - * run power-map-2: pd-final-6 fails the rule
-       * run fp-1 and the closing sign-off run: pass
+       * runs fp-1 and signoff-4: pass
    * - DR-28
      - The first route of fp-1 ends with two M5 shorts. The obstruction that
        keeps vias off the east FIFO's pin edge covers a supply strap (x 55.38 um
@@ -375,7 +376,7 @@ entry says so and names what will.
        trunk-plan`` and shown in the design specification for the closing run,
        which fails at 350 ps or 80 ps. The budget table stays as the plan, with
        the measured figures beside it.
-     - * the closing sign-off run: ``make trunk-plan``
+     - * run signoff-4: ``make trunk-plan`` passes, clk_line skew 74.9 ps at SS
    * - DR-30
      - The design specification's section Power and IR drop still placed the
        keep-out between the north bank pairs.
@@ -392,7 +393,7 @@ entry says so and names what will.
        the start (53.5%) is checked to stay within 1 point of 53%. The
        specification states that only NUM_VCG = 12 fits the slice as built.
      - * run fp-2: 53% needs 75,349 um2
-       * the closing layout: die 74,902 um2 at 53.5%
+       * runs pd-final-7 and signoff-4: die 74,902 um2 at 53.5%
 
 Two limits of the design as built were found in the RTL after the review, and the
 specifications state them:

@@ -433,7 +433,7 @@ Trunk plan from the routed layout
 The trunk plan below is generated from the routed layout with its extracted
 parasitics by ``make trunk-plan``, which ``make signoff`` runs and which fails
 where a figure misses its limit. The figures are those of run pd-final-7, the
-layout of the closing sign-off run.
+layout of the release sign-off run, signoff-4.
 
 .. include:: generated/trunk_plan.rst
 
@@ -552,6 +552,7 @@ lengths on a calendar with VCGs of unequal size, and prints the bytes of client 
 frames (idle frames excluded) delivered per clk_line cycle after the pipeline has
 filled. The throughput requirement is 8 bytes a cycle.
 
-The second whole sign-off run (run signoff-2, on the routed layout of run
-pd-final-6) passes every check in both modes at SS, TT and FF, and the project's
-scripts pass on the same layout. Both are recorded in ``runs/``.
+The release sign-off run (run signoff-4, on the routed layout of run
+pd-final-7, from a clean checkout with the release bars) passes every check in
+both modes at SS, TT and FF, and the project's scripts pass on the same layout.
+Both are recorded in ``runs/``.

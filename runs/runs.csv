@@ -35,3 +35,4 @@ fp-2,2026-12-26,floorplan,,,,,,,
 pd-final-7,2026-12-26,final,24.9,0.0,14.5,0,0,41283,108690
 signoff-check-7,2026-12-26,signoff --only,38.4,0.0,14.1,,,,
 signoff-3,2026-12-26,signoff,38.4,0.0,14.1,0,0,41283,108667
+signoff-4,2026-12-26,signoff --release,38.4,0.0,14.1,0,0,41283,108667
