@@ -12,6 +12,8 @@ switch [file rootname [file tail $::env(LAYOUT_SCRIPT)]] {
     cts { check_run {placement power_grid clocked} }
     route { check_run {placement power_grid clocked routed route_violations antennas} }
     final { check_run {placement power_grid clocked routed} }
+    path { check_run {placement power_grid clocked routed route_violations antennas} }
+    monitor_trial { check_run {routed route_violations} }
     clock_report { check_run clocked }
     trunk_plan { check_run clocked }
     views_corner { check_run {placement power_grid clocked routed} }
