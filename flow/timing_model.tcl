@@ -8,12 +8,16 @@ if {[llength $::env(CORNERS)] != 1} {
 set corner $::env(CORNERS)
 set process $::env(CORNER_PROCESSES)
 set source $::env(VIEWS_SOURCE)
+set stage 6_final
+if {[info exists ::env(VIEWS_STAGE)] && $::env(VIEWS_STAGE) ne ""} {
+    set stage $::env(VIEWS_STAGE)
+}
 set views $::env(VIEWS_DIR)
 set design $::env(DESIGN_NAME)
 puts "timing model: $corner corner ($process)"
 
 # Time the routed layout without port drivers
-read_db $source/6_final.odb
+read_db $source/$stage.odb
 read_sdc $views/logs/${design}_model_$process.sdc
 read_spef $views/${design}_$process.spef
 puts [format "timing model: worst setup slack %.2f ps, hold %.2f ps" [sta::worst_slack -max] [sta::worst_slack -min]]

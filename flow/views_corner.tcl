@@ -8,6 +8,10 @@ if {[llength $::env(CORNERS)] != 1} {
 set corner $::env(CORNERS)
 set process $::env(CORNER_PROCESSES)
 set source $::env(VIEWS_SOURCE)
+set stage 6_final
+if {[info exists ::env(VIEWS_STAGE)] && $::env(VIEWS_STAGE) ne ""} {
+    set stage $::env(VIEWS_STAGE)
+}
 set views $::env(VIEWS_DIR)
 set design $::env(DESIGN_NAME)
 puts "views: $corner corner ($process)"
@@ -17,11 +21,11 @@ puts "views: $corner corner ($process)"
 # capacitance are the same at SS, TT and FF. The three SPEF files are copies of one extraction and only the
 # Liberty differs between corners.
 set spef $views/${design}_$process.spef
-file copy -force $source/6_final.spef $spef
+file copy -force $source/$stage.spef $spef
 
 # Read the constraints once the wires are in, so that the budgets count from the extracted tree
 # The shift scene takes the same parasitics by name, since it is defined after they are read.
-read_db $source/6_final.odb
+read_db $source/$stage.odb
 read_spef $spef
 read_spef -name extracted $spef
 set ::clock_tree_built 1
