@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check of the placed design."""
+"""Floorplan, scan and monitor path check of the placed design."""
 
 import argparse
 import os
 import re
 import sys
+import time
 
 FUNCTIONAL_CLOCKS = ("clk_line", "clk_fab", "clk_cfg")
 LOWER_METAL = ("M1", "M2", "M3", "M4", "V1", "V2", "V3")
@@ -16,6 +17,11 @@ EDGE_OF_PREFIX = (
     ("scan_", "south"), ("test_mode", "south"),
 )
 MID_EDGE = {"clk_fab": "west", "clk_line": "east"}
+ORIENT_POINT = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (-y, -x), "FE": lambda x, y: (y, x),
+}
+ROUTE_KEYS = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
 BANK_ORIENTS = {"south": ("FN", "N"), "north": ("S", "FS")}
 
 
@@ -89,10 +95,56 @@ def read_lef(paths):
     return sizes, directions, via_layers
 
 
+def read_layer_rules(path, layer):
+    """Width and spacing of one routing layer, the routing layers, and the technology vias' shapes."""
+    width = spacing = None
+    table = []
+    routing, vias = set(), {}
+    current = kind = via = via_layer = None
+    in_table = False
+    quoted = False
+    with open(path) as text:
+        for line in text:
+            if quoted or '"' in line:
+                quoted ^= line.count('"') % 2 == 1
+                continue
+            words = line.replace(";", " ; ").split()
+            if not words:
+                continue
+            if words[0] == "LAYER" and via is None and len(words) == 2:
+                current, kind = words[1], None
+            elif words[0] == "TYPE" and current:
+                kind = words[1]
+                if kind == "ROUTING":
+                    routing.add(current)
+            elif words[0] == "END" and current and words[1:2] == [current]:
+                current = None
+            elif current == layer and words[0] == "WIDTH" and width is None:
+                width = float(words[1])
+            elif current == layer and words[0] == "SPACING" and spacing is None and words[2:] == [";"]:
+                spacing = float(words[1])
+            elif current == layer and words[0] == "SPACINGTABLE":
+                in_table = True
+            elif current == layer and in_table and words[0] == "WIDTH":
+                table.append(float(words[-2] if words[-1] == ";" else words[-1]))
+                in_table = words[-1] != ";"
+            elif words[0] == "VIA" and current is None:
+                via, via_layer = words[1], None
+                vias[via] = {}
+            elif via and words[0] == "LAYER":
+                via_layer = words[1]
+            elif via and words[0] == "RECT" and via_layer:
+                vias[via].setdefault(via_layer, []).append([float(v) for v in words[1:5]])
+            elif via and words[0] == "END" and words[1:2] == [via]:
+                via = None
+    wide = table[-1] if table else None
+    return {"width": width, "spacing": spacing, "wide_spacing": wide, "routing": routing, "vias": vias}
+
+
 def statements(lines):
     buffer = []
-    for line in lines:
-        buffer.extend(line.split())
+    for words in lines:
+        buffer.extend(words)
         if buffer and buffer[-1] == ";":
             yield buffer[:-1]
             buffer = []
@@ -102,41 +154,118 @@ def statements(lines):
             buffer = []
 
 
+def point_box(words, start):
+    """Bounding box of the points that follow a DEF keyword, in DEF units."""
+    at = words.index("(", start)
+    xs, ys = [], []
+    while at < len(words) and words[at] == "(":
+        xs.append(int(words[at + 1]))
+        ys.append(int(words[at + 2]))
+        at = words.index(")", at) + 1
+    return [min(xs), min(ys), max(xs), max(ys)]
+
+
+def drawn_via(words):
+    """Metal boxes of a via drawn with rectangles and polygons, by layer, in DEF units."""
+    shapes = {}
+    for i, word in enumerate(words):
+        if word in ("RECT", "POLYGON"):
+            shapes.setdefault(words[i + 1], []).append(point_box(words, i + 2))
+    return shapes
+
+
+def oriented(box, orient):
+    """A box relative to an origin, turned by a DEF orientation."""
+    x1, y1, x2, y2 = box
+    corners = [ORIENT_POINT[orient](x, y) for x, y in ((x1, y1), (x2, y2))]
+    return [min(c[0] for c in corners), min(c[1] for c in corners),
+            max(c[0] for c in corners), max(c[1] for c in corners)]
+
+
+def generated_via(words):
+    """Metal boxes of a via made from a via rule, by layer, in DEF units."""
+    values = {}
+    for i, word in enumerate(words):
+        if word in ("CUTSIZE", "CUTSPACING", "ROWCOL", "ORIGIN"):
+            values[word] = [int(v) for v in words[i + 1:i + 3]]
+        elif word in ("ENCLOSURE", "OFFSET"):
+            values[word] = [int(v) for v in words[i + 1:i + 5]]
+        elif word == "LAYERS":
+            values[word] = words[i + 1:i + 4]
+    rows, columns = values.get("ROWCOL", [1, 1])
+    cut_width, cut_height = values["CUTSIZE"]
+    space_x, space_y = values["CUTSPACING"]
+    half_x = (columns * cut_width + (columns - 1) * space_x) / 2
+    half_y = (rows * cut_height + (rows - 1) * space_y) / 2
+    origin_x, origin_y = values.get("ORIGIN", [0, 0])
+    enclosure = values["ENCLOSURE"]
+    offset = values.get("OFFSET", [0, 0, 0, 0])
+    bottom, top = values["LAYERS"][0], values["LAYERS"][2]
+    shapes = {}
+    for layer, (enclose_x, enclose_y), (shift_x, shift_y) in ((bottom, enclosure[0:2], offset[0:2]),
+                                                              (top, enclosure[2:4], offset[2:4])):
+        x, y = origin_x + shift_x, origin_y + shift_y
+        shapes.setdefault(layer, []).append([x - half_x - enclose_x, y - half_y - enclose_y,
+                                             x + half_x + enclose_x, y + half_y + enclose_y])
+    return shapes
+
+
+def section_lines(design, text, name):
+    for line in text:
+        words = line.split()
+        if words[:2] == ["END", name]:
+            return
+        if words:
+            yield words
+    design.unclosed.append(name)
+
+
 class Def:
-    def __init__(self, path):
+    def __init__(self, path, watch=None):
         self.units = 1000.0
         self.die = None
         self.rows = []
+        self.tracks = {}
         self.vias = {}
+        self.via_shapes = {}
+        self.rules = {}
         self.components = {}
         self.pins = {}
         self.blockages = []
+        self.blockage_entries = []
         self.special_shapes = []
+        self.stripes = []
+        self.special_unread = []
         self.nets = {}
         self.net_wire_layers = set()
-        section = None
-        body = []
+        self.watch = watch
+        self.unclosed = []
+        self.complete = False
         with open(path) as text:
             for line in text:
                 words = line.split()
                 if not words:
                     continue
-                if section is None:
-                    if words[0] in ("VIAS", "COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS"):
-                        section, body = words[0], []
-                    elif words[0] == "UNITS":
-                        self.units = float(words[3])
-                    elif words[0] == "DIEAREA":
-                        self.die = [int(words[i]) / self.units for i in (2, 3, 6, 7)]
-                    elif words[0] == "ROW":
-                        x, y = int(words[3]) / self.units, int(words[4]) / self.units
-                        count, step = int(words[7]), int(words[11]) / self.units
-                        self.rows.append((words[1], x, y, count, step))
-                elif words[0] == "END" and len(words) > 1 and words[1] == section:
-                    getattr(self, "parse_" + section.lower())(statements(body))
-                    section = None
-                else:
-                    body.append(line)
+                if words[0] in ("VIAS", "NONDEFAULTRULES", "COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS"):
+                    getattr(self, "parse_" + words[0].lower())(statements(section_lines(self, text, words[0])))
+                elif words[0] == "UNITS":
+                    self.units = float(words[3])
+                elif words[0] == "DIEAREA":
+                    self.die = [int(words[i]) / self.units for i in (2, 3, 6, 7)]
+                elif words[0] == "ROW":
+                    x, y = int(words[3]) / self.units, int(words[4]) / self.units
+                    count, step = int(words[7]), int(words[11]) / self.units
+                    self.rows.append((words[1], x, y, count, step))
+                elif words[0] == "TRACKS":
+                    grid = (int(words[2]), int(words[4]), int(words[6]))
+                    for layer in words[words.index("LAYER") + 1:]:
+                        if layer != ";":
+                            self.tracks.setdefault((words[1], layer), set()).add(grid)
+                elif words[:2] == ["END", "DESIGN"]:
+                    self.complete = True
+
+    def dbu(self, value):
+        return int(round(value * self.units))
 
     def parse_vias(self, items):
         for words in items:
@@ -148,6 +277,15 @@ class Def:
                 if word in ("RECT", "POLYGON") and i + 1 < len(words):
                     layers.add(words[i + 1])
             self.vias[words[1]] = layers
+            self.via_shapes[words[1]] = generated_via(words) if "VIARULE" in words else drawn_via(words)
+
+    def parse_nondefaultrules(self, items):
+        for words in items:
+            widths = {}
+            for i, word in enumerate(words):
+                if word == "LAYER" and words[i + 2] == "WIDTH":
+                    widths[words[i + 1]] = int(words[i + 3])
+            self.rules[words[1]] = widths
 
     def parse_components(self, items):
         for words in items:
@@ -164,30 +302,51 @@ class Def:
             name = words[1]
             net = words[words.index("NET") + 1] if "NET" in words else name
             layers, place = [], None
+            shapes, pending = [], []
             for i, word in enumerate(words):
                 if word == "LAYER":
                     layers.append(words[i + 1])
-                elif word in ("PLACED", "FIXED") and words[i + 1] == "(":
-                    place = (int(words[i + 2]) / self.units, int(words[i + 3]) / self.units)
-            self.pins[name] = {"net": net, "layers": layers, "place": place, "special": "SPECIAL" in words}
+                if word in ("LAYER", "POLYGON") and words[i - 1] == "+":
+                    pending.append((words[i + 1], point_box(words, i + 2)))
+                elif word in ("PLACED", "FIXED", "COVER") and words[i + 1] == "(":
+                    x, y = int(words[i + 2]), int(words[i + 3])
+                    place = (x / self.units, y / self.units)
+                    for layer, box in pending:
+                        turned = oriented(box, words[i + 5])
+                        shapes.append((layer, [turned[0] + x, turned[1] + y, turned[2] + x, turned[3] + y]))
+                    pending = []
+            self.pins[name] = {"net": net, "layers": layers, "place": place, "special": "SPECIAL" in words,
+                               "shapes": shapes}
 
     def parse_blockages(self, items):
         for words in items:
             kind = words[1] if words[1] != "LAYER" else words[2]
-            at = words.index("RECT")
-            box = [int(words[at + i]) / self.units for i in (2, 3, 6, 7)]
-            self.blockages.append((kind, box))
+            start = words.index(kind) + 1
+            shapes = [i for i, word in enumerate(words) if word in ("RECT", "POLYGON")]
+            boxes = []
+            for at in shapes:
+                boxes.append((words[at], point_box(words, at + 1)))
+            extras = words[start:shapes[0]] if shapes else words[start:]
+            self.blockage_entries.append((kind, extras, boxes))
+            if boxes:
+                self.blockages.append((kind, [value / self.units for value in boxes[0][1]]))
 
     def parse_specialnets(self, items):
         for words in items:
-            layer, width, last = None, 0.0, None
+            layer, width, last, shape = None, 0.0, None, None
             i = 0
             while i < len(words):
                 word = words[i]
                 if word in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD"):
-                    layer, width, last = words[i + 1], int(words[i + 2]) / self.units, None
+                    layer, width, last, shape = words[i + 1], int(words[i + 2]) / self.units, None, None
                     i += 3
                     continue
+                if word == "SHAPE" and layer:
+                    shape = words[i + 1]
+                    i += 2
+                    continue
+                if word in ("POLYGON", "DO") and layer:
+                    self.special_unread.append(f"{words[1]} {layer} {word}")
                 if word == "RECT" and layer:
                     box = [int(words[i + j]) / self.units for j in (2, 3, 6, 7)]
                     self.special_shapes.append((layer, box))
@@ -200,8 +359,10 @@ class Def:
                     point = (x, y)
                     if last is not None:
                         half = width / 2
-                        self.special_shapes.append((layer, [min(last[0], x) - half, min(last[1], y) - half,
-                                                            max(last[0], x) + half, max(last[1], y) + half]))
+                        box = [min(last[0], x) - half, min(last[1], y) - half, max(last[0], x) + half, max(last[1], y) + half]
+                        self.special_shapes.append((layer, box))
+                        if shape == "STRIPE":
+                            self.stripes.append((words[1], layer, box))
                     last = point
                     i = end + 1
                     if i < len(words) and words[i] not in ("(", "NEW", "+", ";") and not words[i].startswith("+"):
@@ -222,6 +383,127 @@ class Def:
             for j, word in enumerate(words):
                 if word in ("ROUTED", "NEW", "FIXED", "COVER") and j + 1 < len(words):
                     self.net_wire_layers.add(words[j + 1])
+            if self.watch:
+                self.watch.scan(self, words)
+
+
+class PathWatch:
+    """Regular wiring on one layer that reaches into a box, taken from each net as the DEF streams past."""
+
+    def __init__(self, layer, box, rules):
+        self.layer = layer
+        self.box = box
+        self.rules = rules
+        self.vias = None
+        self.hits = {}
+        self.unread = []
+        self.scanned = 0
+
+    def prepare(self, design):
+        self.width = design.dbu(self.rules["width"])
+        self.vias = {name: {layer: [[design.dbu(v) for v in box] for box in boxes] for layer, boxes in shapes.items()}
+                     for name, shapes in self.rules["vias"].items()}
+        self.vias.update(design.via_shapes)
+        self.metals = {name: [layer for layer in shapes if layer in self.rules["routing"]]
+                       for name, shapes in self.vias.items()}
+        self.triggers = {name for name, shapes in self.vias.items() if self.layer in shapes}
+
+    def hit(self, design, net, what, box):
+        if box[0] < self.box[2] and self.box[0] < box[2] and box[1] < self.box[3] and self.box[1] < box[3]:
+            units = design.units
+            self.hits.setdefault(net, []).append(
+                f"{what} x {box[0] / units:.3f} to {box[2] / units:.3f}, y {box[1] / units:.3f} to {box[3] / units:.3f}")
+
+    def scan(self, design, words):
+        if self.vias is None:
+            self.prepare(design)
+        if self.layer not in words and self.triggers.isdisjoint(words):
+            return
+        self.scanned += 1
+        net = words[1]
+        rule = design.rules.get(words[words.index("NONDEFAULTRULE") + 1], {}) if "NONDEFAULTRULE" in words else {}
+        # Walk the wiring with its current layer, point and end extension
+        # A regular wire runs half its width past each end point unless the point gives an extension of its own.
+        layer = point = extension = None
+        half = 0
+        i, count = 2, len(words)
+        while i < count:
+            word = words[i]
+            if word == "+":
+                key = words[i + 1] if i + 1 < count else ""
+                if key in ROUTE_KEYS:
+                    layer, point = words[i + 2], None
+                    half = rule.get(layer, self.width) / 2
+                    i += 3
+                    continue
+                if key == "SUBNET":
+                    self.unread.append(f"{net}: SUBNET")
+                layer = None
+                i += 1
+            elif layer is None:
+                i += 1
+            elif word == "NEW":
+                layer, point = words[i + 1], None
+                half = rule.get(layer, self.width) / 2
+                i += 2
+            elif word == "TAPER":
+                half = self.width / 2
+                i += 1
+            elif word == "TAPERRULE":
+                half = design.rules.get(words[i + 1], {}).get(layer, self.width) / 2
+                i += 2
+            elif word == "MASK":
+                i += 2
+            elif word == "(":
+                end = words.index(")", i)
+                x = point[0] if words[i + 1] == "*" else int(words[i + 1])
+                y = point[1] if words[i + 2] == "*" else int(words[i + 2])
+                reach = int(words[i + 3]) if end - i == 4 else half
+                if point is not None and layer == self.layer:
+                    (x0, y0), before = point, extension
+                    if x0 == x:
+                        box = [x - half, min(y0 - before, y - reach), x + half, max(y0 + before, y + reach)]
+                    elif y0 == y:
+                        box = [min(x0 - before, x - reach), y - half, max(x0 + before, x + reach), y + half]
+                    else:
+                        box = None
+                        self.unread.append(f"{net}: diagonal {layer} wire")
+                    if box:
+                        self.hit(design, net, f"{layer} wire", box)
+                point, extension = (x, y), reach
+                i = end + 1
+            elif word == "RECT":
+                if layer == self.layer and point is not None:
+                    dx1, dy1, dx2, dy2 = (int(v) for v in words[i + 2:i + 6])
+                    self.hit(design, net, f"{layer} patch", [point[0] + dx1, point[1] + dy1, point[0] + dx2, point[1] + dy2])
+                i += 7
+            elif word == "VIRTUAL":
+                end = words.index(")", i)
+                x = point[0] if words[i + 2] == "*" else int(words[i + 2])
+                y = point[1] if words[i + 3] == "*" else int(words[i + 3])
+                point, extension = (x, y), half
+                i = end + 1
+            elif word in self.vias:
+                orient = "N"
+                if i + 1 < count and words[i + 1] in ORIENT_POINT:
+                    orient = words[i + 1]
+                    i += 1
+                if point is None:
+                    self.unread.append(f"{net}: via {word} without a point")
+                else:
+                    for box in self.vias[word].get(self.layer, []):
+                        turned = oriented(box, orient)
+                        self.hit(design, net, f"via {word}",
+                                 [point[0] + turned[0], point[1] + turned[1], point[0] + turned[2], point[1] + turned[3]])
+                # Carry on from the via on its other metal
+                metals = self.metals[word]
+                if layer in metals and len(metals) == 2:
+                    layer = metals[1] if layer == metals[0] else metals[0]
+                    half = rule.get(layer, self.width) / 2
+                i += 1
+            else:
+                self.unread.append(f"{net}: {word}")
+                i += 1
 
 
 def cell_family(master):
@@ -589,12 +871,171 @@ def check_chains(report, config, design, netlist, stage):
                  f"{stage}: scan_en is buffered ({fanout} loads on the port net)")
 
 
+def derive_path(report, settings, design, keepout, rules):
+    layer = settings["PATH_LAYER"]
+    tracks_wanted = int(settings["PATH_TRACKS"])
+    keep = [design.dbu(v) for v in keepout]
+    centre = (keep[0] + keep[2]) / 2
+    units = design.units
+
+    # Find the gaps between the straps that cross the keep-out
+    straps = sorted([design.dbu(v) for v in box] for net, strap_layer, box in design.stripes
+                    if strap_layer == layer and design.dbu(box[1]) <= keep[1] and design.dbu(box[3]) >= keep[3])
+    gaps, reach = [], None
+    for box in straps:
+        if reach is not None and box[0] > reach:
+            gaps.append((reach, box[0]))
+        reach = box[2] if reach is None else max(reach, box[2])
+    inside = [gap for gap in gaps if gap[0] >= keep[0] and gap[1] <= keep[2]]
+    report.note(f"path: {len(straps)} {layer} straps span the keep-out's height, {len(inside)} gaps between them lie inside its width")
+
+    # Size the opening from the track grid, the layer's width and its spacing to a wide shape
+    # The abstract's obstruction beside the opening is a wide shape, so a wire on the outermost track keeps the
+    # spacing table's last figure from the edge.
+    grids = design.tracks.get(("X", layer), set())
+    if len(grids) != 1 or rules["width"] is None or rules["wide_spacing"] is None:
+        report.check(False, f"path: one {layer} track grid in x ({len(grids)} found) and the layer's width and wide "
+                            f"spacing ({rules['width']}, {rules['wide_spacing']} um) read")
+        return None
+    start, count, step = next(iter(grids))
+    edge = design.dbu(rules["width"] / 2 + rules["wide_spacing"])
+    width = (tracks_wanted - 1) * step + 2 * edge
+
+    # Take the gap nearest the keep-out's centre that holds the opening and the wide spacing to the straps
+    # A narrower gap is passed over, since the path could not be laid in it without coming too near a strap.
+    wide = [gap for gap in inside if gap[1] - gap[0] >= width + 2 * design.dbu(rules["wide_spacing"])]
+    if not wide:
+        report.check(False, f"path: a gap between the {layer} straps over the keep-out holds {width / units:.3f} um")
+        return None
+    gap = min(wide, key=lambda g: abs((g[0] + g[1]) / 2 - centre))
+    middle = (gap[0] + gap[1]) / 2
+    nearest = min(range(count), key=lambda k: (abs(start + k * step - middle), k))
+    first = nearest - tracks_wanted // 2
+    last = first + tracks_wanted - 1
+    if first < 0 or last >= count:
+        report.check(False, f"path: tracks {first} to {last} lie on the {layer} grid of {count}")
+        return None
+    die_top = design.dbu(design.die[3])
+    opening = [start + first * step - edge, keep[3] - design.dbu(float(settings["PATH_ENTRY"])),
+               start + last * step + edge, die_top]
+    report.note(f"path: gap x {gap[0] / units:.3f} to {gap[1] / units:.3f} um (centre {middle / units:.3f}, keep-out centre "
+                f"{centre / units:.3f}), track {nearest} at x {(start + nearest * step) / units:.3f} um")
+    report.note(f"path: tracks {first} to {last}, x {(start + first * step) / units:.3f} to {(start + last * step) / units:.3f} um, "
+                f"edge {edge / units:.3f} um beyond each")
+    report.check(opening[1] < opening[3] and gap[0] <= opening[0] and opening[2] <= gap[1],
+                 f"path: opening on {layer} x {opening[0] / units:.3f} to {opening[2] / units:.3f} um, "
+                 f"y {opening[1] / units:.3f} to {opening[3] / units:.3f} um, inside the gap")
+    return opening
+
+
+def check_path(report, settings, config, design, floorplan, sizes, rules, keepout, opening, watch):
+    layer = settings["PATH_LAYER"]
+    units = design.units
+    keep = [design.dbu(v) for v in keepout]
+    extent = lambda box: f"x {box[0] / units:.3f} to {box[2] / units:.3f}, y {box[1] / units:.3f} to {box[3] / units:.3f}"
+
+    # Make sure the final DEF was read whole and is routed
+    problems = [f"section {name} not closed" for name in design.unclosed]
+    if not design.complete:
+        problems.append("no END DESIGN")
+    if design.die != floorplan.die:
+        problems.append(f"die {design.die} differs from the floorplan's {floorplan.die}")
+    if not design.net_wire_layers:
+        problems.append("no routed wire")
+    report.check(not problems, f"path: final DEF read to its end, routed, on the floorplan's die, {watch.scanned} nets "
+                 f"with {layer} wire or vias looked at" + (": " + "; ".join(problems) if problems else ""))
+
+    # Hold the layer blockages to the keep-out, the register files' pin edges and the opening
+    # The routing stage of release 1.0 left M5 blockages on the register files' pin edges, and a metal-only ECO
+    # keeps them, so those pieces are accepted wherever they lie within the strip of a register file's edge.
+    strip = design.dbu(float(config["REGFILE_PIN_STRIP"]))
+    files = [[design.dbu(v) for v in component_box(sizes, master, place)]
+             for master, place in design.components.values() if place and master.startswith("fakeregfile")]
+    matching, kept, edges, others = 0, set(), 0, []
+    for kind, extras, boxes in design.blockage_entries:
+        box = boxes[0][1] if len(boxes) == 1 and boxes[0][0] == "RECT" and not extras else None
+        if box == keep and kind in ("PLACEMENT", "M1", "M2", "M3", "M4"):
+            kept.add(kind)
+        elif box == opening and kind == layer:
+            matching += 1
+        elif box and kind == "M5" and not overlaps(box, opening) and any(
+                box[1] == f[1] and box[3] == f[3]
+                and (f[0] <= box[0] and box[2] <= f[0] + strip or f[2] - strip <= box[0] and box[2] <= f[2])
+                for f in files):
+            edges += 1
+        else:
+            others.append(" ".join([kind] + extras + [f"{shape} {extent(b)}" for shape, b in boxes]))
+    report.check(matching == 1 and not others and kept == {"PLACEMENT", "M1", "M2", "M3", "M4"},
+                 f"path: one {layer} blockage exactly on the opening ({matching} found), besides it only the keep-out's "
+                 f"placement and M1 to M4 blockages ({', '.join(sorted(kept)) or 'none'}) and {edges} M5 pieces on the "
+                 f"register files' pin edges" + (f"; also {len(others)} others: " + "; ".join(others[:3]) if others else ""))
+
+    # Keep every net's wires, patches and vias out of the opening
+    report.check(not watch.unread, f"path: every {layer} wire, patch and via of the nets looked at is understood"
+                 + (f" ({len(watch.unread)} not, such as {'; '.join(watch.unread[:3])})" if watch.unread else ""))
+    shapes = sum(len(found) for found in watch.hits.values())
+    report.check(not watch.hits, f"path: no net has {layer} wire, patch or via in the opening"
+                 + (f" ({len(watch.hits)} nets do, with {shapes} shapes)" if watch.hits else ""))
+    for net, found in sorted(watch.hits.items()):
+        report.note(f"path:   {net}: {len(found)} in the opening, first {found[0]}")
+
+    # Keep the supply shapes out of the opening
+    inside, west, east = [], None, None
+    for shape_layer, box in design.special_shapes:
+        if shape_layer.startswith("via:"):
+            name = shape_layer[4:]
+            x, y = design.dbu(box[0]), design.dbu(box[1])
+            vias = design.via_shapes.get(name) or {k: [[design.dbu(v) for v in b] for b in boxes]
+                                                   for k, boxes in rules["vias"].get(name, {}).items()}
+            if not vias:
+                inside.append(f"via {name} unknown")
+            boxes = [[x + b[0], y + b[1], x + b[2], y + b[3]] for b in vias.get(layer, [])]
+            what = f"via {name}"
+        elif shape_layer == layer:
+            boxes, what = [[design.dbu(v) for v in box]], f"{layer} wire"
+        else:
+            continue
+        for shape in boxes:
+            if overlaps(shape, opening):
+                inside.append(f"{what} {extent(shape)}")
+            elif shape[1] < opening[3] and opening[1] < shape[3]:
+                if shape[2] <= opening[0]:
+                    west = min(west, opening[0] - shape[2]) if west is not None else opening[0] - shape[2]
+                elif shape[0] >= opening[2]:
+                    east = min(east, shape[0] - opening[2]) if east is not None else shape[0] - opening[2]
+    inside += design.special_unread
+    apart = ", ".join(f"{distance / units:.3f} um {side}" for side, distance in (("west", west), ("east", east))
+                      if distance is not None)
+    report.check(not inside, f"path: no supply shape on {layer} in the opening (nearest {apart or 'none'})"
+                 + (f" ({len(inside)} found, such as {'; '.join(inside[:3])})" if inside else ""))
+
+    # Hold the north pins clear of the opening
+    clearance = design.dbu(float(settings["PATH_PIN_CLEARANCE"]))
+    die_top = design.dbu(design.die[3])
+    north, near, unplaced = [], [], []
+    for name, pin in sorted(design.pins.items()):
+        if not pin["shapes"]:
+            unplaced.append(name)
+        for shape_layer, box in pin["shapes"]:
+            if box[3] >= die_top:
+                distance = max(box[0] - opening[2], opening[0] - box[2])
+                north.append((distance, name))
+                if distance < clearance:
+                    near.append(f"{name} {distance / units:.3f} um")
+    closest = min(north) if north else None
+    report.check(north and not near and not unplaced,
+                 f"path: {len(north)} north pin shapes at least {clearance / units:g} um from the opening"
+                 + (f" (nearest {closest[1]}, {closest[0] / units:.3f} um)" if closest else "")
+                 + (f"; too near: {', '.join(near[:5])}" if near else "") + (f"; not placed: {unplaced[:3]}" if unplaced else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--config", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--report")
+    parser.add_argument("--path", help="settings of the monitor path, checked on the final DEF given as --placed")
     args = parser.parse_args()
 
     report = Report(args.report)
@@ -603,7 +1044,8 @@ def main():
     lefs = [f"{platform}/lef/asap7_tech_1x_201209.lef"]
     lefs += [f"{platform}/lef/asap7sc7p5t_28_{f}_1x_220121a.lef" for f in ("R", "L", "SL")]
     lefs += [f"{platform}/lef/{m}.lef" for m in config["MACROS"].split()]
-    missing = [path for path in lefs + [args.floorplan, args.placed] if not os.path.exists(path)]
+    missing = [path for path in lefs + [args.floorplan, args.placed] + ([args.path] if args.path else [])
+               if not os.path.exists(path)]
     if missing:
         print(f"FAIL cannot read {', '.join(missing)}")
         return 1
@@ -618,8 +1060,26 @@ def main():
         return 1
     check_keepout(report, config, floorplan, sizes, via_layers, keepout, None, "floorplan")
 
+    # Derive the monitor path before the final DEF streams past
+    watch = opening = None
+    if args.path:
+        settings = read_config(args.path)
+        wanted = [key for key in ("PATH_LAYER", "PATH_TRACKS", "PATH_ENTRY", "PATH_PIN_CLEARANCE") if key not in settings]
+        if wanted:
+            report.check(False, f"path: settings {', '.join(wanted)} given in {args.path}")
+            report.close()
+            return 1
+        rules = read_layer_rules(lefs[0], settings["PATH_LAYER"])
+        opening = derive_path(report, settings, floorplan, keepout, rules)
+        if opening is None:
+            report.close()
+            return 1
+        watch = PathWatch(settings["PATH_LAYER"], opening, rules)
+
     print(f"reading {args.placed}", flush=True)
-    placed = Def(args.placed)
+    started = time.time()
+    placed = Def(args.placed, watch)
+    print(f"read {args.placed} in {time.time() - started:.0f} s", flush=True)
     netlist = Netlist(placed, directions)
     unknown = sorted({m for m, p in placed.components.values() if m not in sizes})
     report.check(not unknown, "placed: every cell has a LEF view" + (f" ({unknown[:3]})" if unknown else ""))
@@ -630,6 +1090,8 @@ def main():
     check_pins(report, placed, "placed")
     check_layers(report, config, placed, "placed")
     check_chains(report, config, placed, netlist, "placed")
+    if watch:
+        check_path(report, settings, config, placed, floorplan, sizes, rules, keepout, opening, watch)
 
     report.close()
     return 1 if report.failed else 0
