@@ -6,6 +6,12 @@ SHELL = /bin/bash
 
 include flow/config.mk
 include tools/tools.mk
+include eco/config.mk
+include eco/eco.mk
+
+# The final layout is the monitor path ECO's
+ECO_DB = $(ECO_DIR)/$(ECO_STAGE)
+FINAL_DEF ?= $(ECO_DB).def
 
 SYNTH_SOURCES ?= rtl/rosendale_gfp_pkg.sv $(filter-out rtl/rosendale_gfp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 LAYOUT_SCRIPTS = flow/setup.tcl flow/config.mk constraints/func.sdc tools/tools.mk tools/layout_stage.tcl
@@ -68,8 +74,9 @@ picture: $(RESULTS_DIR)/3_place.odb flow/picture.tcl
 
 # Routed layout picture for the README
 .PHONY: routed-picture
-routed-picture: $(RESULTS_DIR)/6_final.gds flow/picture.tcl
-	DEF=$(RESULTS_DIR)/6_final.def RESOLUTION=0.12 PICTURE=$(RESULTS_DIR)/routed_full.png QT_QPA_PLATFORM=offscreen \
+PICTURE_DEF ?= $(ECO_DB).def
+routed-picture: $(PICTURE_DEF) flow/picture.tcl
+	DEF=$(PICTURE_DEF) RESOLUTION=0.12 PICTURE=$(RESULTS_DIR)/routed_full.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/picture.tcl > $(RESULTS_DIR)/routed_picture.log 2>&1
 	convert $(RESULTS_DIR)/routed_full.png -resize 760x -colors 64 doc/images/routed.png
 
@@ -163,36 +170,56 @@ gate-coverage: $(RESULTS_DIR)/3_place.odb scripts/gate_coverage.tcl
 	$(call layout,scripts/gate_coverage.tcl) 2>&1 | tee $(SCAN_DIR)/gate_coverage.log
 
 # Power map of the final layout from sign-off's instance power, and the keep-out against its hot spot
-SIGNOFF_OUT ?= build/signoff/rosendale_gfp
+SIGNOFF_OUT ?= build/signoff/rosendale_gfp_eco
 .PHONY: power-map
-power-map: $(RESULTS_DIR)/6_final.def scripts/power_map.py
-	python3 scripts/power_map.py --instances $(SIGNOFF_OUT)/power/instances.tsv --def $(RESULTS_DIR)/6_final.def \
+power-map: $(FINAL_DEF) scripts/power_map.py
+	python3 scripts/power_map.py --instances $(SIGNOFF_OUT)/power/instances.tsv --def $(FINAL_DEF) \
 	    --limits signoff/rosendale_gfp.limits.toml --lef-dir $(PLATFORM_DIR)/lef 2>&1 | tee $(RESULTS_DIR)/power_map.log
 
-# Floorplan check on the final layout
+# Floorplan check on the final layout, with the monitor path
 .PHONY: check-final-floorplan
-check-final-floorplan: $(RESULTS_DIR)/6_final.def
+check-final-floorplan: $(FINAL_DEF)
+	@mkdir -p $(ECO_DIR)
 	python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(RESULTS_DIR)/2_floorplan.def \
-	    --placed $(RESULTS_DIR)/6_final.def --report $(RESULTS_DIR)/floorplan_final.txt
+	    --placed $(FINAL_DEF) --path eco/config.mk --report $(ECO_DIR)/floorplan_final.txt
 
-# Sign-off: the whole run on the final layout, then the project's own checks on it
+# Monitor path: a metal-only ECO on release 1.0's routed layout, with its own results folder
+.PHONY: eco
+eco: $(ECO_DB).gds
+
+$(ECO_DB).odb: $(RESULTS_DIR)/6_final.gds eco/path.tcl eco/config.mk flow/corners.tcl $(LAYOUT_SCRIPTS)
+	@mkdir -p $(ECO_DIR)
+	$(call layout_pinned,eco/path.tcl) 2>&1 | tee $(ECO_DIR)/$(ECO_STAGE).log
+
+$(ECO_DB).def $(ECO_DB).spef $(ECO_DB).v: $(ECO_DB).odb ;
+
+$(ECO_DB).gds: $(ECO_DB).odb scripts/merge_gds.py
+	klayout -zz -rd def_file=$(ECO_DB).def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) -r scripts/merge_gds.py 2>&1 \
+	    | tee $(ECO_DIR)/$(ECO_STAGE)_gds.log
+
+# Sign-off of release 1.1: release 1.0's layout, the ECO and its views, the whole run on the ECO's layout, then the
+# project's own checks on it
 .PHONY: signoff
-signoff: $(RESULTS_DIR)/6_final.gds
+signoff: $(ECO_DB).gds
 	status=0; \
-	$(MAKE) views || status=1; \
-	signoff run signoff/rosendale_gfp.toml -D results=$(RESULTS_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) clock-report CLOCK_DB=$(RESULTS_DIR)/6_final.odb || status=1; \
-	$(MAKE) trunk-plan || status=1; \
-	$(MAKE) scan-shift SCAN_DB=$(RESULTS_DIR)/6_final.odb SCAN_DIR=build/scan_final || status=1; \
-	COVERAGE_DB=$(RESULTS_DIR)/6_final.odb $(MAKE) gate-coverage || status=1; \
+	$(MAKE) views VIEWS_SOURCE=$(ECO_DIR) VIEWS_STAGE=$(ECO_STAGE) VIEWS_DIR=$(ECO_DIR)/views || status=1; \
+	signoff run signoff/rosendale_gfp_eco.toml -D results=$(RESULTS_DIR) -D eco=$(ECO_DIR) --out $(SIGNOFF_OUT) \
+	    $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) clock-report CLOCK_DB=$(ECO_DB).odb || status=1; \
+	$(MAKE) trunk-plan CLOCK_DB=$(ECO_DB).odb || status=1; \
+	$(MAKE) scan-shift SCAN_DB=$(ECO_DB).odb SCAN_DIR=build/scan_final || status=1; \
+	COVERAGE_DB=$(ECO_DB).odb $(MAKE) gate-coverage || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) power-map || status=1; \
 	$(MAKE) check-final-floorplan || status=1; \
+	$(MAKE) monitor-trial || status=1; \
 	exit $$status
 
 # Hand-off views of the final layout: GDS, abstract, netlists, and SPEF, constraints and timing model at each corner.
 # Each corner runs in a session of its own, since a fast view written beside the slow corner takes its delays. The
 # corners' run-time macro views go to the views' logs, away from the flow's results.
+VIEWS_SOURCE ?= $(RESULTS_DIR)
+VIEWS_STAGE ?= 6_final
 VIEWS_DIR ?= $(RESULTS_DIR)/views
 VIEW_CORNERS = slow:SS typical:TT fast:FF
 VIEW_SCRIPTS = flow/views.tcl flow/views_corner.tcl flow/timing_model.tcl scripts/check_abstract.tcl scripts/check_sdc.tcl \
@@ -201,15 +228,15 @@ VIEW_SCRIPTS = flow/views.tcl flow/views_corner.tcl flow/timing_model.tcl script
 views: $(VIEW_SCRIPTS)
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/logs
-	cp $(RESULTS_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN_NAME).gds
-	@echo "views: copied $(RESULTS_DIR)/6_final.gds to $(VIEWS_DIR)/$(DESIGN_NAME).gds"
-	VIEWS_SOURCE=$(RESULTS_DIR) VIEWS_DIR=$(VIEWS_DIR) $(call layout_pinned,flow/views.tcl) 2>&1 \
+	cp $(VIEWS_SOURCE)/$(VIEWS_STAGE).gds $(VIEWS_DIR)/$(DESIGN_NAME).gds
+	@echo "views: copied $(VIEWS_SOURCE)/$(VIEWS_STAGE).gds to $(VIEWS_DIR)/$(DESIGN_NAME).gds"
+	VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_STAGE=$(VIEWS_STAGE) VIEWS_DIR=$(VIEWS_DIR) $(call layout_pinned,flow/views.tcl) 2>&1 \
 	    | tee $(VIEWS_DIR)/logs/views.log
-	VIEWS_SOURCE=$(RESULTS_DIR) VIEWS_DIR=$(VIEWS_DIR) $(call layout_pinned,scripts/check_abstract.tcl) 2>&1 \
+	VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_STAGE=$(VIEWS_STAGE) VIEWS_DIR=$(VIEWS_DIR) $(call layout_pinned,scripts/check_abstract.tcl) 2>&1 \
 	    | tee $(VIEWS_DIR)/logs/check_abstract.log
 	for corner in $(VIEW_CORNERS); do \
 	    process=$${corner#*:}; \
-	    export CORNERS=$${corner%:*} CORNER_PROCESSES=$$process VIEWS_SOURCE=$(RESULTS_DIR) VIEWS_DIR=$(VIEWS_DIR) \
+	    export CORNERS=$${corner%:*} CORNER_PROCESSES=$$process VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_STAGE=$(VIEWS_STAGE) VIEWS_DIR=$(VIEWS_DIR) \
 	        RESULTS_DIR=$(VIEWS_DIR)/logs; \
 	    $(call layout_pinned,flow/views_corner.tcl) 2>&1 | tee $(VIEWS_DIR)/logs/views_$$process.log || exit 1; \
 	    $(call layout_pinned,scripts/check_sdc.tcl) 2>&1 | tee $(VIEWS_DIR)/logs/check_sdc_$$process.log || exit 1; \
