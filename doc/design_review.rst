@@ -7,7 +7,8 @@ working concrete cases through it, and only faults shown with a failing case are
 listed. A second review of the fixed plan found DR-16 to DR-20, and a bench run on
 the built design found DR-21. A review of the frozen design found DR-22 to DR-25
 in the RTL, and a review of the revised floorplan, which moved the keep-out and
-the ingress FIFOs, found DR-26 to DR-31. Each fault below is fixed in the design,
+the ingress FIFOs, found DR-26 to DR-31, and a review of the monitor path of
+release 1.1 found DR-32 to DR-35. Each fault below is fixed in the design,
 or the entry says what stays open, and the fixes are stated in the design
 specification and the interface specification as the RTL builds them.
 
@@ -394,6 +395,61 @@ entry says so and names what will.
        specification states that only NUM_VCG = 12 fits the slice as built.
      - * run fp-2: 53% needs 75,349 um2
        * runs pd-final-7 and signoff-4: die 74,902 um2 at 53.5%
+   * - DR-32
+     - The path opened 0.036 um (half a wire and the plain spacing) beyond its
+       outer tracks, x 36.168 to 36.960 um. The technology applies the
+       wide-wire spacing of 0.072 um to an obstruction, so a chip router keeps
+       its wires 0.072 um from the abstract's obstruction beside the path, and
+       the router's rule check flagged the two outer tracks: 14 of 16 could be
+       used, 13 on a track grid offset by 0.030 um, as a slice abutting another
+       has (the die is no whole number of M5 pitches). The plan also claimed
+       room to shield the eight wires, which needs 17 tracks.
+     - minor
+     - The path opens 0.084 um beyond its outer tracks (half a wire and the
+       wide-wire spacing), x 36.120 to 37.008 um: 16 tracks on the block's
+       grid, 15 on one offset by 0.030 um. The specification drops the
+       shielding claim and tells the chip to keep the block on its M5 track
+       grid.
+     - * run eco-path-2: the opening x 36.120 to 37.008 um
+       * run signoff-5: the monitor trial finds 16 usable tracks and routes
+         eight wires with 0 violations
+   * - DR-33
+     - The plan gave the monitor the block's M5 straps for its supply, but no
+       figure for it. A tap midway between the M6 crossings sees about 6.5 ohm
+       to the grid on each rail, and five taps, one on each strap piece, about
+       1.3 ohm together: 14.3 mA gave 19 mV (power grid analysis of the block
+       with probe loads, made in the review, with the flow's resistances for
+       M8 and M9, not sign-off's). The block's own drop moved by at most
+       0.32 mV.
+     - minor
+     - The specification and the integration guide tell the chip to tap each
+       strap piece under its V5 vias with several cuts, and to keep the
+       monitor's current within 5 mA (7 mV, 1% of VDD).
+     - * the review's estimate only; no run of the project measures the
+         monitor's drop, and the block's drop analysis leaves it out
+   * - DR-34
+     - The new M5 supply pin shapes exist in the abstract only. The abstract
+       check compared every pin's shapes with the DEF's, where VDD and VSS have
+       M8 and M9 shapes alone, and it required each obstructed layer to cover
+       the outline, so it would fail the new abstract; putting the shapes into
+       the DEF instead would break the frozen pins.
+     - minor
+     - The DEF is left alone. The abstract check takes the expected pieces
+       from the DEF's M5 straps over the keep-out and the opening from its M5
+       blockage, and requires the obstruction, the opening and the pieces to
+       cover the outline exactly. It fails on release 1.0's abstract against
+       the ECO's DEF (14 faults).
+     - * run signoff-5: ``make views`` passes the abstract check, and the
+         frozen pins pass
+   * - DR-35
+     - The plan called the north edge the nearest. The west edge is 22 um from
+       the keep-out, against 56 um to the north edge.
+     - minor
+     - The specification gives the reasons for the north: M5 runs north and
+       south and is reached by one V4 via inside the keep-out, the west FIFO
+       spans the keep-out's height, and a path west would run on M6, need an
+       M5 opening for each via and meet the west pins.
+     - * design specification, section Monitor connections
 
 Two limits of the design as built were found in the RTL after the review, and the
 specifications state them:

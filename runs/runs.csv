@@ -36,3 +36,5 @@ pd-final-7,2026-12-26,final,24.9,0.0,14.5,0,0,41283,108690
 signoff-check-7,2026-12-26,signoff --only,38.4,0.0,14.1,,,,
 signoff-3,2026-12-26,signoff,38.4,0.0,14.1,0,0,41283,108667
 signoff-4,2026-12-26,signoff --release,38.4,0.0,14.1,0,0,41283,108667
+eco-path-1,2026-12-26,eco,24.9,0.0,14.5,0,0,41283,108690
+eco-path-2,2026-12-26,eco,24.9,0.0,14.5,0,0,41283,108690

@@ -151,6 +151,93 @@ north bank pairs, fails the rule: its hottest point lies over the VCG FIFO
 memory (12.42 mW at x 260 um, y 70 um), and the keep-out's window holds
 2.45 mW (run power-map-2).
 
+Monitor connections
+-------------------
+
+The monitor in the keep-out gets eight signal wires and the block's core
+supply. Eight covers a serial interface of clock, reset, command and data
+out with its valid and alarm flags, and two spare wires. The block's routes
+and straps cross the keep-out on M5 and above, so the monitor's wires leave
+it through a path that the block keeps free on M5 from the keep-out to the
+north edge. M5 is the first layer above the keep-out's open ones, so a wire
+reaches it from the monitor by one V4 via inside the keep-out, and it runs
+north and south. The north side of the keep-out is the only one without a
+FIFO, and the path from it to the north edge (56 um) crosses standard cells
+only, which have no M5 shapes. The west edge is nearer (22 um), but the west
+FIFO spans the keep-out's whole height, a path west would run on M6 and need
+an M5 opening for each of its vias, and it would meet the west pins, which
+span the keep-out's height too. Each monitor wire is therefore one straight M5
+route, with no via outside the keep-out, and the chip continues it on M5
+beyond the north edge.
+
+=================================  ==============================================
+Setting (``eco/config.mk``)        Value
+=================================  ==============================================
+Monitor signal wires               8
+Path layer                         M5
+Path width                         16 M5 tracks (0.048 um pitch)
+Entry into the keep-out            5 um south of its north edge
+Clearance from the north pins      10 um
+=================================  ==============================================
+
+The path is added to the routed layout of release 1.0 by a metal-only ECO
+(``eco/path.tcl``, ``make eco``), which derives it by query, as the floorplan
+derives the keep-out:
+
+- it finds the keep-out by its placement blockage and the M5 supply straps
+  that cross it,
+- it takes the gaps between strap pairs that lie inside the keep-out's x
+  range, and chooses the one whose centre is nearest the keep-out's centre
+  among those that hold the path with 0.072 um to the straps,
+- it centres 16 M5 tracks in that gap and opens the path from 0.084 um west
+  of the first track to 0.084 um east of the last,
+- it runs the path from 5 um inside the keep-out to the north edge, and stops
+  if a block pin on that edge lies within 10 um of it.
+
+The margin of 0.084 um is half a wire and the spacing to a wide shape
+(0.072 um). The abstract's obstruction beside the path is such a shape, so a
+wire on the outermost track needs that spacing from the path's edge. With the
+plain spacing of 0.024 um only the inner 14 tracks could be used. The path
+holds the eight wires with a free track between each two (15 tracks), with
+one to spare. The chip's M5 tracks must fall on the block's, which they do
+when the block's origin lies on the chip's M5 track grid. The die's width
+(334.638 um) is no whole number of M5 pitches, so a slice that abuts another
+is not on the same grid by itself. On a track grid offset by 0.030 um, 15 of
+the path's tracks can be used (design review DR-32).
+
+The ECO then places a routing blockage on M5 over the path, removes the routes
+of every net that has an M5 shape within the path or within 0.072 um of it,
+and routes those nets again. It keeps every cell, the clock tree, the pins and
+the outline. The blockage stays in the layout and marks the path for the views
+and for the floorplan check.
+
+==================================  ============================================  ==========
+Path in the final layout            Place (um, from the die's south-west corner)  Run
+==================================  ============================================  ==========
+Gap between the strap pairs         x 34.032 to 39.120                            eco-path-2
+Tracks                              x 36.204 to 36.924, 16 at 0.048 um            eco-path-2
+Opening on M5                       x 36.120 to 37.008, y 162.670 to 223.830      eco-path-2
+Distance to the straps              2.088 um west, 2.112 um east                  eco-path-2
+Nearest north pin                   ``clk_cfg``, 184.7 um east                    eco-path-2
+==================================  ============================================  ==========
+
+In release 1.0 no net had an M5 shape within the path or 0.072 um of it
+(run eco-path-2), so the ECO reroutes no net, and the layout differs from
+release 1.0's by the blockage alone. The north pins (``cfg_*``, ``clk_cfg``,
+``rst_cfg_n``) lie east of x = 221 um.
+
+The monitor takes VDD and VSS from the block's M5 straps over the keep-out.
+Five pairs cross it, 0.12 um wide at a 5.4 um pitch, VSS to the west of VDD in
+each pair, and the abstract shows their pieces over the keep-out as supply pin
+shapes. The monitor reaches them from its own M4 supply rails by V4 vias
+inside the keep-out, where M1 to M4 are free. Most of the resistance from a
+tap to the grid lies in the 0.12 um strap piece and its V5 vias to the four M6
+straps that cross the keep-out, so the monitor should tap each of the five
+pieces of a rail, under those vias, with several cuts. Its current is not part
+of the block's drop analysis. The review estimated about 1.3 ohm a rail for
+five such taps, so the monitor should draw at most 5 mA, for 7 mV or 1% of
+VDD (design review DR-33).
+
 Pins
 ----
 
