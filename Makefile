@@ -80,6 +80,13 @@ routed-picture: $(PICTURE_DEF) flow/picture.tcl
 	    openroad -no_init -exit flow/picture.tcl > $(RESULTS_DIR)/routed_picture.log 2>&1
 	convert $(RESULTS_DIR)/routed_full.png -resize 760x -colors 64 doc/images/routed.png
 
+# Picture of the keep-out and the monitor path for the integration guide
+.PHONY: path-picture
+path-picture: $(ECO_DB).def flow/picture.tcl
+	DEF=$(ECO_DB).def RESOLUTION=0.04 AREA="10 130 70 223.83" PICTURE=$(ECO_DIR)/path.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/picture.tcl > $(ECO_DIR)/path_picture.log 2>&1
+	convert $(ECO_DIR)/path.png -resize 480x -colors 64 doc/images/monitor_path.png
+
 # Four-state simulation after each reset
 .PHONY: xcheck
 xcheck:

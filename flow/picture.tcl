@@ -24,5 +24,9 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-# Draw fine enough that every cell is drawn
-save_image -resolution $::env(RESOLUTION) $::env(PICTURE)
+# Draw fine enough that every cell is drawn, over the whole die or over an AREA in um
+if {[info exists ::env(AREA)]} {
+    save_image -resolution $::env(RESOLUTION) -area $::env(AREA) $::env(PICTURE)
+} else {
+    save_image -resolution $::env(RESOLUTION) $::env(PICTURE)
+}
