@@ -14,3 +14,18 @@ rosendale_gfp,setup_slack_ns,0.038427
 rosendale_gfp,synth_cells,87703
 rosendale_gfp,timed_endpoints,77694
 rosendale_gfp,wire_length_um,1.06074e+06
+rosendale_gfp_eco,bench_gfp_bytes_per_cycle,8
+rosendale_gfp_eco,bench_map_latency_cycles,6
+rosendale_gfp_eco,cell_area_um2,15599
+rosendale_gfp_eco,core_area_um2,73700.4
+rosendale_gfp_eco,die_area_um2,74902
+rosendale_gfp_eco,excepted_endpoints,268
+rosendale_gfp_eco,exceptions,19
+rosendale_gfp_eco,hold_slack_ns,0.014139
+rosendale_gfp_eco,max_delays_ns,0.8
+rosendale_gfp_eco,period_ns,0.8037
+rosendale_gfp_eco,power_mw,188.953
+rosendale_gfp_eco,setup_slack_ns,0.038427
+rosendale_gfp_eco,synth_cells,87703
+rosendale_gfp_eco,timed_endpoints,77694
+rosendale_gfp_eco,wire_length_um,1.06074e+06
