@@ -433,7 +433,8 @@ Trunk plan from the routed layout
 The trunk plan below is generated from the routed layout with its extracted
 parasitics by ``make trunk-plan``, which ``make signoff`` runs and which fails
 where a figure misses its limit. The figures are those of run pd-final-7, the
-layout of the release sign-off run, signoff-4.
+layout of release 1.0's sign-off run, signoff-4. Release 1.1's ECO keeps every
+clock wire, and the trunk plan of its layout (run signoff-5) gives the same.
 
 .. include:: generated/trunk_plan.rst
 
@@ -552,7 +553,11 @@ lengths on a calendar with VCGs of unequal size, and prints the bytes of client 
 frames (idle frames excluded) delivered per clk_line cycle after the pipeline has
 filled. The throughput requirement is 8 bytes a cycle.
 
-The release sign-off run (run signoff-4, on the routed layout of run
+Release 1.0's sign-off run (run signoff-4, on the routed layout of run
 pd-final-7, from a clean checkout with the release bars) passes every check in
 both modes at SS, TT and FF, and the project's scripts pass on the same layout.
-Both are recorded in ``runs/``.
+Release 1.1 adds the monitor path to that layout by a metal-only ECO (section
+Monitor connections), and its sign-off runs, signoff-5 with the record and
+signoff-6 with the release bars, judge the ECO's layout with its own
+configuration, which also holds it to release 1.0's netlist, placement, clock
+tree, pins and outline. Every run is recorded in ``runs/``.

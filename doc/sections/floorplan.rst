@@ -398,7 +398,8 @@ Insertion and skew include every register and macro clock pin. Skew is the
 latest late arrival less the earliest early arrival, so it carries the 5%
 derates. ``make clock-report CLOCK_DB=build/flow/6_final.odb`` reports them and
 fails over 350 ps or 80 ps. The figures below are those of run pd-final-7, the
-layout of the release sign-off run, signoff-4.
+layout of release 1.0's sign-off run, signoff-4, and its clock wires are those of
+release 1.1 too.
 
 ==================  ==================  ==========  ==========
 Clock and corner    Insertion (ps)      Skew (ps)   Limit
