@@ -39,3 +39,4 @@ signoff-4,2026-12-26,signoff --release,38.4,0.0,14.1,0,0,41283,108667
 eco-path-1,2026-12-26,eco,24.9,0.0,14.5,0,0,41283,108690
 eco-path-2,2026-12-26,eco,24.9,0.0,14.5,0,0,41283,108690
 signoff-5,2026-12-26,signoff --record,38.4,0.0,14.1,0,0,41283,108667
+signoff-6,2026-12-26,signoff --release,38.4,0.0,14.1,0,0,41283,108667
