@@ -38,18 +38,19 @@ from release 1.0's in one line, the blockage::
 The SPEF and the three Liberty views are byte for byte the same as release
 1.0's, and the flow's timing, from the same extraction, did not move:
 
-==============================  ==========  ==========
-Slack (ps), flow's extraction   Before      After
-==============================  ==========  ==========
-Setup, func, SS                 +24.9       +24.9
-Hold, func, SS                  +50.5       +50.5
-Setup, func, FF                 +257.5      +257.5
-Hold, func, FF                  +14.5       +14.5
-Setup, shift, SS                +497.8      +497.8
-Hold, shift, FF                 +14.5       +14.5
-Nets rerouted                   0
-Wire length rerouted            0 um
-==============================  ==========  ==========
+==============================  ============  ============
+Slack (ps), flow's extraction   Before        After
+==============================  ============  ============
+Setup, func, SS                 +24.9         +24.9
+Hold, func, SS                  +50.5         +50.5
+Setup, func, FF                 +257.5        +257.5
+Hold, func, FF                  +14.5         +14.5
+Setup, shift, SS                +497.8        +497.8
+Hold, shift, FF                 +14.5         +14.5
+Nets rerouted                                 0
+Wire length rerouted (um)                     0
+Total wire length (um)          1,060,741     1,060,741
+==============================  ============  ============
 
 The ECO's reroute (removing the crossing nets' wires, incremental global
 routing and detailed routing around the blockage) therefore ran on an empty
