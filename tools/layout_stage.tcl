@@ -19,5 +19,7 @@ switch [file rootname [file tail $::env(LAYOUT_SCRIPT)]] {
     views_corner { check_run {placement power_grid clocked routed} }
     timing_model { check_run -allow LPN-0006 {placement power_grid clocked routed} }
     check_sdc { check_run clocked }
+    hold_endpoints { check_run clocked }
+    check_shift_select { check_run clocked }
 }
 source $::env(LAYOUT_SCRIPT)
