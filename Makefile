@@ -6,12 +6,9 @@ SHELL = /bin/bash
 
 include flow/config.mk
 include tools/tools.mk
-include eco/config.mk
-include eco/eco.mk
 
-# The final layout is the monitor path ECO's
-ECO_DB = $(ECO_DIR)/$(ECO_STAGE)
-FINAL_DEF ?= $(ECO_DB).def
+FINAL_DB = $(RESULTS_DIR)/6_final
+FINAL_DEF ?= $(FINAL_DB).def
 
 SYNTH_SOURCES ?= rtl/rosendale_gfp_pkg.sv $(filter-out rtl/rosendale_gfp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 LAYOUT_SCRIPTS = flow/setup.tcl flow/config.mk constraints/func.sdc tools/tools.mk tools/layout_stage.tcl
@@ -27,7 +24,8 @@ $(RESULTS_DIR)/synth.v: $(SYNTH_SOURCES) tools/synth.tcl constraints/func.sdc
 	@mkdir -p $(RESULTS_DIR)
 	$(SYNTHESIZE) $(RESULTS_DIR) $(SYNTH_SOURCES) 2>&1 | tee $(RESULTS_DIR)/synth.log
 
-$(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/synth.v flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(LAYOUT_SCRIPTS)
+$(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/synth.v flow/floorplan.tcl flow/pdn.tcl flow/monitor_path.tcl flow/scan.tcl \
+    $(LAYOUT_SCRIPTS)
 	$(call layout,flow/floorplan.tcl) 2>&1 | tee $(RESULTS_DIR)/2_floorplan.log
 
 $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_floorplan.odb flow/place.tcl flow/scan.tcl flow/timing.tcl $(LAYOUT_SCRIPTS)
@@ -74,7 +72,7 @@ picture: $(RESULTS_DIR)/3_place.odb flow/picture.tcl
 
 # Routed layout picture for the README
 .PHONY: routed-picture
-PICTURE_DEF ?= $(ECO_DB).def
+PICTURE_DEF ?= $(FINAL_DB).def
 routed-picture: $(PICTURE_DEF) flow/picture.tcl
 	DEF=$(PICTURE_DEF) RESOLUTION=0.12 PICTURE=$(RESULTS_DIR)/routed_full.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/picture.tcl > $(RESULTS_DIR)/routed_picture.log 2>&1
@@ -82,10 +80,10 @@ routed-picture: $(PICTURE_DEF) flow/picture.tcl
 
 # Picture of the keep-out and the monitor path for the integration guide
 .PHONY: path-picture
-path-picture: $(ECO_DB).def flow/picture.tcl
-	DEF=$(ECO_DB).def RESOLUTION=0.04 AREA="10 130 70 223.83" PICTURE=$(ECO_DIR)/path.png QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -exit flow/picture.tcl > $(ECO_DIR)/path_picture.log 2>&1
-	convert $(ECO_DIR)/path.png -resize 480x -colors 64 doc/images/monitor_path.png
+path-picture: $(FINAL_DB).def flow/picture.tcl
+	DEF=$(FINAL_DB).def RESOLUTION=0.04 AREA="10 130 70 223.83" PICTURE=$(RESULTS_DIR)/path.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/picture.tcl > $(RESULTS_DIR)/path_picture.log 2>&1
+	convert $(RESULTS_DIR)/path.png -resize 480x -colors 64 doc/images/monitor_path.png
 
 # Four-state simulation after each reset
 .PHONY: xcheck
@@ -107,6 +105,8 @@ $(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/4_cts.odb flow/route.tcl flow/corners
 $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/5_route.odb flow/final.tcl scripts/merge_gds.py $(LAYOUT_SCRIPTS)
 	$(call layout_pinned,flow/final.tcl) 2>&1 | tee $(RESULTS_DIR)/6_final.log
 	klayout -zz -rd def_file=$(RESULTS_DIR)/6_final.def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) -r scripts/merge_gds.py 2>&1 | tee $(RESULTS_DIR)/6_final_gds.log
+
+$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef: $(RESULTS_DIR)/6_final.gds ;
 
 # Clock tree figures of a database, one corner a run; CLOCK_DB names another than the tree's
 CLOCK_DB ?= $(RESULTS_DIR)/4_cts.odb
@@ -177,7 +177,7 @@ gate-coverage: $(RESULTS_DIR)/3_place.odb scripts/gate_coverage.tcl
 	$(call layout,scripts/gate_coverage.tcl) 2>&1 | tee $(SCAN_DIR)/gate_coverage.log
 
 # Power map of the final layout from sign-off's instance power, and the keep-out against its hot spot
-SIGNOFF_OUT ?= build/signoff/rosendale_gfp_eco
+SIGNOFF_OUT ?= build/signoff/rosendale_gfp
 .PHONY: power-map
 power-map: $(FINAL_DEF) scripts/power_map.py
 	python3 scripts/power_map.py --instances $(SIGNOFF_OUT)/power/instances.tsv --def $(FINAL_DEF) \
@@ -186,40 +186,53 @@ power-map: $(FINAL_DEF) scripts/power_map.py
 # Floorplan check on the final layout, with the monitor path
 .PHONY: check-final-floorplan
 check-final-floorplan: $(FINAL_DEF)
-	@mkdir -p $(ECO_DIR)
 	python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(RESULTS_DIR)/2_floorplan.def \
-	    --placed $(FINAL_DEF) --path eco/config.mk --report $(ECO_DIR)/floorplan_final.txt
+	    --placed $(FINAL_DEF) --path flow/config.mk --report $(RESULTS_DIR)/floorplan_final.txt
 
-# Monitor path: a metal-only ECO on release 1.0's routed layout, with its own results folder
-.PHONY: eco
-eco: $(ECO_DB).gds
+# Route a stand-in monitor from the keep-out out through the path, and join it to the block's M5 supply pieces
+# The trial runs through layout_pinned, as the routing stages do, because the router reports the kit's M5 density
+# rules as having no window. Release 1.0's abstract, which has no path, fails it (run record "Monitor path checks").
+ABSTRACT ?= $(RESULTS_DIR)/views/$(DESIGN_NAME).lef
+MONITOR_TRIAL_DIR = $(RESULTS_DIR)/monitor_trial
+.PHONY: monitor-trial
+monitor-trial: $(ABSTRACT) scripts/monitor_trial.tcl tests/cases/monitor.lef
+	@mkdir -p $(MONITOR_TRIAL_DIR)
+	ABSTRACT=$(ABSTRACT) TRIAL_DIR=$(MONITOR_TRIAL_DIR) $(call layout_pinned,scripts/monitor_trial.tcl) 2>&1 \
+	    | tee $(MONITOR_TRIAL_DIR)/monitor_trial.log
 
-$(ECO_DB).odb: $(RESULTS_DIR)/6_final.gds eco/path.tcl eco/config.mk flow/corners.tcl $(LAYOUT_SCRIPTS)
-	@mkdir -p $(ECO_DIR)
-	$(call layout_pinned,eco/path.tcl) 2>&1 | tee $(ECO_DIR)/$(ECO_STAGE).log
+# Every register takes SI in shift, the proof behind that mode's false hold paths into D; SELECT_MODE=func fails
+SELECT_DB ?= $(FINAL_DB).odb
+SELECT_MODE ?= shift
+.PHONY: check-shift-select
+check-shift-select: $(SELECT_DB) scripts/check_shift_select.tcl constraints/shift.sdc
+	SELECT_DB=$(SELECT_DB) SELECT_MODE=$(SELECT_MODE) $(call layout_pinned,scripts/check_shift_select.tcl) 2>&1 \
+	    | tee $(RESULTS_DIR)/shift_select_$(SELECT_MODE).log
 
-$(ECO_DB).def $(ECO_DB).spef $(ECO_DB).v: $(ECO_DB).odb ;
+# Cells inserted by hold repair in the final netlist, failing above the release's limit
+HOLD_NETLIST ?= $(FINAL_DB).v
+HOLD_CELL_LIMIT = 4000
+.PHONY: hold-cells
+hold-cells: $(HOLD_NETLIST) scripts/hold_cells.py
+	python3 scripts/hold_cells.py $(HOLD_NETLIST) --max $(HOLD_CELL_LIMIT) \
+	    --lef '$(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef' '$(PLATFORM_DIR)/lef/fake*.lef' \
+	    2>&1 | tee $(RESULTS_DIR)/hold_cells.log
 
-$(ECO_DB).gds: $(ECO_DB).odb scripts/merge_gds.py
-	klayout -zz -rd def_file=$(ECO_DB).def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) -r scripts/merge_gds.py 2>&1 \
-	    | tee $(ECO_DIR)/$(ECO_STAGE)_gds.log
-
-# Sign-off of release 1.1: release 1.0's layout, the ECO and its views, the whole run on the ECO's layout, then the
-# project's own checks on it
+# Sign-off: the final layout and its views, the whole run on them, then the project's own checks on the same layout
 .PHONY: signoff
-signoff: $(ECO_DB).gds
+signoff: $(FINAL_DB).gds
 	status=0; \
-	$(MAKE) views VIEWS_SOURCE=$(ECO_DIR) VIEWS_STAGE=$(ECO_STAGE) VIEWS_DIR=$(ECO_DIR)/views || status=1; \
-	signoff run signoff/rosendale_gfp_eco.toml -D results=$(RESULTS_DIR) -D eco=$(ECO_DIR) --out $(SIGNOFF_OUT) \
-	    $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) clock-report CLOCK_DB=$(ECO_DB).odb || status=1; \
-	$(MAKE) trunk-plan CLOCK_DB=$(ECO_DB).odb || status=1; \
-	$(MAKE) scan-shift SCAN_DB=$(ECO_DB).odb SCAN_DIR=build/scan_final || status=1; \
-	COVERAGE_DB=$(ECO_DB).odb $(MAKE) gate-coverage || status=1; \
+	$(MAKE) views || status=1; \
+	signoff run signoff/rosendale_gfp.toml -D results=$(RESULTS_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) clock-report CLOCK_DB=$(FINAL_DB).odb || status=1; \
+	$(MAKE) trunk-plan || status=1; \
+	$(MAKE) scan-shift SCAN_DB=$(FINAL_DB).odb SCAN_DIR=build/scan_final || status=1; \
+	COVERAGE_DB=$(FINAL_DB).odb $(MAKE) gate-coverage || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) power-map || status=1; \
 	$(MAKE) check-final-floorplan || status=1; \
 	$(MAKE) monitor-trial || status=1; \
+	$(MAKE) hold-cells || status=1; \
+	$(MAKE) check-shift-select || status=1; \
 	exit $$status
 
 # Hand-off views of the final layout: GDS, abstract, netlists, and SPEF, constraints and timing model at each corner.
@@ -253,3 +266,11 @@ views: $(VIEW_SCRIPTS)
 	    $(call layout_pinned,flow/timing_model.tcl) 2>&1 | tee $(VIEWS_DIR)/logs/timing_model_$$process.log || exit 1; \
 	done
 	@echo "views: wrote" $(VIEWS_DIR)/*.*
+
+# Hold slack of each endpoint in each mode and corner, before repair by default, sorted into classes
+HOLD_DB ?= $(RESULTS_DIR)/4_cts_unrepaired.odb
+HOLD_OUT ?= $(RESULTS_DIR)/hold_endpoints.tsv
+.PHONY: hold-endpoints
+hold-endpoints:
+	HOLD_DB=$(HOLD_DB) HOLD_OUT=$(HOLD_OUT) HOLD_SPEF=$(HOLD_SPEF) $(call layout_pinned,scripts/hold_endpoints.tcl) \
+	    2>&1 | tee $(HOLD_OUT:.tsv=.log)

@@ -45,6 +45,12 @@ set_input_delay {*}$tester -min 0 $functional_inputs
 set_output_delay {*}$tester -max 4000 $functional_outputs
 set_output_delay {*}$tester -min 0 $functional_outputs
 
+# Functional captures
+# scan_en holds every scan flop's select on SI in this mode, so no register takes its D input while the chains
+# shift, and hold into D is no check of this mode (scripts/check_shift_select.tcl shows the select at 1 on every
+# register under this file's case analysis). Capture under scan_clk is no mode of the specification.
+set_false_path -hold -to [get_pins -of_objects [all_registers -edge_triggered] -filter "name == D"]
+
 # Resets
 # Bound each raw reset to its synchronizers' first stages and drop the hold check, since the pin is asynchronous.
 set resets [get_ports {rst_line_n rst_fab_n rst_cfg_n}]

@@ -70,7 +70,21 @@ export CTS_PAD_TOLERANCE = 15
 export CLOCK_INSERTION_LIMIT = 350
 export CLOCK_SKEW_LIMIT = 80
 export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN = 20
+# Hold margins of the repair: 10 ps at every endpoint, since a layout repaired to 14 ps read no hold slack under
+# 12.8 ps in sign-off (run record "Hold recovery trials"), and 10 ps more at the ports, where the flow's session counts
+# the budgets from another reference register than sign-off's, which read them up to 18.7 ps worse (run record
+# "Hold repair classes").
+export HOLD_SLACK_MARGIN = 10
+export PORT_HOLD_GUARD = 10
+# Delay cells that hold repair alone may use
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
+# Monitor path from the keep-out to the north edge, blocked on M5 in the floorplan
+export MONITOR_SIGNALS = 8
+export PATH_LAYER = M5
+export PATH_TRACKS = 16
+export PATH_ENTRY = 5
+export PATH_PIN_CLEARANCE = 10
 
 # Routing
 export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \

@@ -48,11 +48,31 @@ foreach corner $::env(CORNERS) process $::env(CORNER_PROCESSES) {
     }
 }
 
+# Lower the ports' minimum delays for hold repair
+# With ::port_hold_guard set, as the repair stages set it, each port's minimum input and output delay is read that
+# many ps lower, so that hold repair keeps more in hand at the ports: the flow's session holds both corners and so
+# counts the budgets from another reference register than sign-off, which takes one corner at a time. The
+# constraint files stay as the specification gives them, and the views and sign-off read them unchanged.
+proc guarded_port_delay {command args} {
+    set at [lsearch -exact $args -min]
+    if {[info exists ::port_hold_guard] && $at >= 0 && [string is double -strict [lindex $args $at+1]]} {
+        lset args $at+1 [expr {[lindex $args $at+1] - $::port_hold_guard}]
+    }
+    uplevel 1 [list $command {*}$args]
+}
+
 # Read the functional and scan shift constraints against the built tree
 # Shift gets a scene at each corner of its own, so that repair also pads the hold paths that scan_clk times
 # across the three trees. The functional mode must be named before any constraint is read, since the first
 # mode named replaces the unnamed one with all its constraints.
 proc read_modes {} {
+    if {[info exists ::port_hold_guard] && [info commands ::flow_set_input_delay] eq ""} {
+        rename ::set_input_delay ::flow_set_input_delay
+        rename ::set_output_delay ::flow_set_output_delay
+        interp alias {} ::set_input_delay {} guarded_port_delay ::flow_set_input_delay
+        interp alias {} ::set_output_delay {} guarded_port_delay ::flow_set_output_delay
+        puts "corners: port minimum delays read $::port_hold_guard ps lower for hold repair"
+    }
     set_mode func
     read_sdc constraints/func.sdc
     set_propagated_clock [all_clocks]

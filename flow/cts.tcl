@@ -389,8 +389,9 @@ foreach clock {clk_line clk_fab clk_cfg} {
 # Keep the tree's cells out of data-path repair
 set_dont_use [concat $::env(CTS_TREE_BUFFERS) $::env(CTS_ROOT_BUFFER) $::env(CTS_PAD_BUFFER)]
 
-# Time the port budgets against the built tree, in both modes
+# Time the port budgets against the built tree, in both modes, with the flow's hold guard at the ports
 set ::clock_tree_built 1
+set ::port_hold_guard $::env(PORT_HOLD_GUARD)
 read_modes
 estimate_parasitics -placement
 
@@ -398,9 +399,16 @@ report_corners cts "before repair"
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
     > $results/4_cts_setup_before.rpt
 
+# Keep the tree before repair, for the hold measurement (scripts/hold_endpoints.tcl)
+write_db $results/4_cts_unrepaired.odb
+
 # Repair setup and hold at both corners and in both modes
+# Hold repair may use the kit's delay cells, which give several buffers' delay in one cell, mostly on the SRAMs'
+# inputs, which ask for 50 ps of hold. They stay barred elsewhere.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set_dont_use $::env(HOLD_DELAY_CELLS)
 
 # Legalize the repair
 detailed_placement

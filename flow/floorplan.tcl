@@ -274,6 +274,9 @@ place_beside_pin clk_fab
 # Build the power grid
 source flow/pdn.tcl
 
+# Block the monitor path between the straps over the keep-out
+source flow/monitor_path.tcl
+
 # Swap the flops for scan flops
 source flow/scan.tcl
 swap_scan_flops

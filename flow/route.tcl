@@ -5,7 +5,9 @@ set results $::env(RESULTS_DIR)
 
 read_db $results/4_cts.odb
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+# Repair with the flow's hold guard at the ports, as after the tree
 set ::clock_tree_built 1
+set ::port_hold_guard $::env(PORT_HOLD_GUARD)
 read_modes
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -89,7 +91,9 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set_dont_use $::env(HOLD_DELAY_CELLS)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -75,6 +75,26 @@ proc clock_port {net} {
     return $found
 }
 
+# Name the regional tree of a clock net: the clock gate above it, through buffers, or the net that the walk ends on
+proc clock_region {net} {
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$inst getName]
+        }
+        if {![string match BUF* $master]} {
+            break
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return [$net getName]
+}
+
 # Tell whether a flop is fed from a port or from another domain, through logic, as a synchronizer's first stage is
 proc first_stage {flop domain domain_of} {
     set front [list [[$flop findITerm D] getNet]]
@@ -132,7 +152,7 @@ proc stitch_scan_chains {chain_count} {
         }
         dict set domain_of $inst $domain
         lassign [$inst getLocation] x y
-        dict lappend flops $domain [list $inst $x $y]
+        dict lappend flops $domain [list $inst $x $y [clock_region [[$inst findITerm CLK] getNet]]]
     }
 
     # Share the chains out by domain size, one each first
@@ -155,18 +175,29 @@ proc stitch_scan_chains {chain_count} {
         error "scan: [dict size $shares] clock domains need more than $chain_count chains"
     }
 
-    # Cut each domain into columns, then run up the west half and down the east half of each
+    # Order each domain by regional tree, then cut it into columns
+    # A chain runs through one tree's flops before it moves to the next, so that it crosses between trees, whose
+    # clocks differ by tens of ps in shift, only where its share of the domain spans two of them. Within a tree
+    # the chain runs up the west half and down the east half of its column.
     set chains {}
+    set crossings 0
     dict for {domain members} $flops {
-        set members [lsort -integer -index 1 $members]
+        set members [lsort -index 3 [lsort -integer -index 1 $members]]
         set share [dict get $shares $domain]
         set size [llength $members]
         for {set column 0} {$column < $share} {incr column} {
             set part [lrange $members [expr {$column * $size / $share}] [expr {($column + 1) * $size / $share - 1}]]
-            set half [expr {[llength $part] / 2}]
-            set up [lsort -integer -index 2 [lrange $part 0 [expr {$half - 1}]]]
-            set down [lsort -integer -decreasing -index 2 [lrange $part $half end]]
-            set chain [lmap entry [concat $up $down] { lindex $entry 0 }]
+            set chain {}
+            set regions [lsort -unique [lmap entry $part { lindex $entry 3 }]]
+            foreach region $regions {
+                set group [lsearch -all -inline -exact -index 3 $part $region]
+                set half [expr {[llength $group] / 2}]
+                set up [lsort -integer -index 2 [lrange $group 0 [expr {$half - 1}]]]
+                set down [lsort -integer -decreasing -index 2 [lrange $group $half end]]
+                lappend chain {*}[lmap entry [concat $up $down] { lindex $entry 0 }]
+            }
+            incr crossings [expr {[llength $regions] - 1}]
+            puts "scan: a chain of $domain through [llength $regions] regional trees: [join $regions {, }]"
             for {set last [expr {[llength $chain] - 1}]} {$last >= 0} {incr last -1} {
                 if {![first_stage [lindex $chain $last] $domain $domain_of]} {
                     break
@@ -181,6 +212,7 @@ proc stitch_scan_chains {chain_count} {
             lappend chains [list $start_x $domain $chain]
         }
     }
+    puts "scan: $crossings links cross between regional trees"
 
     # Wire the chains from west to east, each to the next scan input pin along the south edge
     set inputs {}

@@ -46,10 +46,13 @@ foreach mode {func shift} scene [list $corner shift_$corner] {
             puts "sdc check: $corner $mode worst $delay slack of $paths paths $slack ps, flow $expected ps"
             # Require the flow's worst slack of all paths, and no port path better than the flow's. An output path
             # may come out worse, since the timer removes the pessimism of the clock path that a launching register
-            # shares with the flow's reference register, and a number has no clock path.
+            # shares with the flow's reference register, and a number has no clock path. Where the worst path of
+            # all is a port path, the port rule holds for it too.
+            set port_path [expr {$path ne "" && ([get_property [get_property $path endpoint] is_port]
+                || [get_property [get_property $path startpoint] is_port])}]
             if {$slack eq "none" || $expected eq "none"} {
                 set fault [expr {$slack ne $expected}]
-            } elseif {$paths eq "all"} {
+            } elseif {$paths eq "all" && !$port_path} {
                 set fault [expr {abs($slack - $expected) > 0.011}]
             } else {
                 set fault [expr {$slack - $expected > 0.011}]

@@ -1,7 +1,7 @@
 include = "signoff/rosendale_gfp.limits.toml"
 design = "design.json"
 
-# The flow's results folder, and the views that make views builds from it; make signoff passes its own
+# Release 1.2. The flow's results folder, and the views that make views builds from it; make signoff passes its own
 [vars]
 results = "build/flow"
 views = "$results/views"
@@ -10,6 +10,15 @@ views = "$results/views"
 synth = "$results/synth.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
+
+# Release 1.2's targets for the hold repair's recovery, against release 1.1's 15,599 um2 and 189.0 mW
+[[goal]]
+figure = "cell_area_um2"
+max = 15200
+
+[[goal]]
+figure = "power_mw"
+max = 188.95
 
 [[macro]]
 name = "fakeram_256x128"
