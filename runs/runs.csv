@@ -40,3 +40,16 @@ eco-path-1,2026-12-26,eco,24.9,0.0,14.5,0,0,41283,108690
 eco-path-2,2026-12-26,eco,24.9,0.0,14.5,0,0,41283,108690
 signoff-5,2026-12-26,signoff --record,38.4,0.0,14.1,0,0,41283,108667
 signoff-6,2026-12-26,signoff --release,38.4,0.0,14.1,0,0,41283,108667
+hold-1,2026-12-26,final,31.0,0.0,13.2,-,0,40667,101198
+hold-2,2026-12-26,final,28.9,0.0,10.3,-,-,-,102847
+hold-3,2026-12-26,cts,-,-,-,-,not routed,-,-
+hold-4,2026-12-26,final,21.4,0.0,12.9,-,-,40610,100064
+hold-5,2026-12-26,final,24.1,0.0,11.8,-,0,-,101530
+hold-6,2026-12-26,cts,-,-,-,-,not routed,-,-
+hold-7,2026-12-26,final,21.9,0.0,12.8,-,-,-,101574
+hold-8,2026-12-26,final,29.9,0.0,12.0,-,-,-,101322
+hold-9,2026-12-26,final,23.8,0.0,11.3,-,-,40730,102489
+hold-10,2026-12-26,final,26.1,0.0,9.4,-,-,40723,102314
+hold-11,2026-12-26,final,24.3,0.0,9.5,-,-,-,-
+hold-12,2026-12-26,final,26.9,0.0,8.4,-,-,40726,102392
+hold-13,2026-12-26,route,-,-,-,-,not routed,-,-

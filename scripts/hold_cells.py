@@ -29,11 +29,62 @@ def sizes(lef_files):
     return found
 
 
+def classes(text, instances):
+    """Sort the hold cells by what they pad: follow each one's output through other hold cells to the first
+    cells that are not, and take the first class that any of those loads gives."""
+    pins = re.compile(r"\.(\w+)\(([^()]*)\)")
+    body = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*?)\);", re.M | re.S)
+    loads = collections.defaultdict(list)
+    output = {}
+    master_of = {}
+    for master, name, connections in body.findall(text):
+        if master in ("module", "input", "output", "inout", "wire", "assign"):
+            continue
+        master_of[name] = master
+        for pin, nets in pins.findall(connections):
+            for net in nets.strip().strip("{}").split(","):
+                net = net.strip()
+                if HOLD.match(name) and pin == "Y":
+                    output[name] = net
+                elif pin not in ("Y", "QN", "Q", "GCLK", "CON", "SN") and not pin.startswith("rd_out"):
+                    loads[net].append((name, pin))
+    ports = set(re.findall(r"^\s*output\s+(?:\[[^]]*\]\s*)?(\w+)", text, re.M))
+    counted = collections.Counter()
+    for name in output:
+        front, seen, found = [output[name]], set(), set()
+        while front:
+            net = front.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net in ports:
+                found.add("port")
+            for load, pin in loads.get(net, []):
+                if HOLD.match(load):
+                    front.append(output.get(load, ""))
+                elif master_of.get(load, "").startswith("fake"):
+                    found.add("SRAM input")
+                elif master_of.get(load, "").startswith("SDF") and pin == "SI":
+                    found.add("scan link")
+                elif master_of.get(load, "").startswith("SDF"):
+                    found.add("register D")
+                else:
+                    found.add("through logic")
+        for kind in ("SRAM input", "scan link", "port", "register D", "through logic"):
+            if kind in found:
+                counted[kind] += 1
+                break
+        else:
+            counted["no load"] += 1
+    return counted
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("--max", type=int, required=True, help="most hold-repair cells allowed")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files, or patterns, with the cells' sizes")
+    parser.add_argument("--classes", action="store_true", help="also count the cells by what they pad")
     arguments = parser.parse_args()
     lef_files = [path for pattern in arguments.lef for path in sorted(glob.glob(pattern))]
     if not lef_files:
@@ -56,6 +107,9 @@ def main():
           f"({area:.1f} um2 of {total:.1f} um2 in the netlist's instances)")
     for master, number in sorted(masters.items()):
         print(f"hold cells:   {master} {number}")
+    if arguments.classes:
+        for kind, number in classes(text, instances).most_common():
+            print(f"hold cells:   pads {kind}: {number}")
     if count > arguments.max:
         print(f"hold cells: FAIL, {count} over the limit of {arguments.max}")
         return 1
