@@ -8,7 +8,8 @@ listed. A second review of the fixed plan found DR-16 to DR-20, and a bench run 
 the built design found DR-21. A review of the frozen design found DR-22 to DR-25
 in the RTL, and a review of the revised floorplan, which moved the keep-out and
 the ingress FIFOs, found DR-26 to DR-31, and a review of the monitor path of
-release 1.1 found DR-32 to DR-35. Each fault below is fixed in the design,
+release 1.1 found DR-32 to DR-35, and a review of the plan of release 1.2, which
+recovers the hold repair's area, found DR-36 to DR-43. Each fault below is fixed in the design,
 or the entry says what stays open, and the fixes are stated in the design
 specification and the interface specification as the RTL builds them.
 
@@ -450,6 +451,93 @@ entry says so and names what will.
        spans the keep-out's height, and a path west would run on M6, need an
        M5 opening for each via and meet the west pins.
      - * design specification, section Monitor connections
+   * - DR-36
+     - The plan put the ports' hold guard into the constraint files as a Tcl
+       variable. The views' script adds the reference arrival to each delay
+       value it reads, so it would stop on the variable's name, and a
+       stand-alone SDC that kept it would depend on a variable in the chip's
+       session.
+     - major
+     - The constraint files keep the specification's minimum of 0. The flow
+       reads them through a wrapper that lowers each port's minimum delay by
+       PORT_HOLD_GUARD in the two repair steps only (``read_modes`` in the
+       flow's corner setup).
+     - * run signoff-7: ``make views`` passes the stand-alone constraints'
+         check at SS, TT and FF
+   * - DR-37
+     - Clocking the SRAMs 45 ps ahead of their registers would break the
+       80 ps skew limit at SS, which counts the macros' clock pins: release
+       1.1 had 5 ps of margin, with a gate enable register earliest.
+     - major
+     - Confirmed on the routed trials: every lead that saved hold cells made
+       an SRAM the clock's earliest pin and the skew 104 to 120 ps at SS, and
+       no bound on the placement's estimate kept both. The lead is dropped.
+       The SRAMs hang on their register trees as in release 1.1, and hold
+       repair may use the kit's delay cells for their inputs' 50 ps of hold.
+     - * runs hold-4, hold-5, hold-7 and hold-8: skew 109.0, 104.1, 111.9
+         and 119.9 ps at SS (run record "Hold recovery trials")
+       * run signoff-7: the clock report at SS and FF
+   * - DR-38
+     - The lead was set against the first register on the SRAM's nearest
+       leaf, not against the registers that write it, with placement
+       estimates at SS in whole tree levels, and a shorter common clock path
+       gives less pessimism back. The SRAMs' views are typical only, with no
+       pulse-width figure.
+     - minor
+     - The lead is dropped (DR-37), so the SRAM clock pins are balanced with
+       their registers as before. The SRAM figures stay marked as estimates.
+     - * run signoff-7: hold at every corner in both modes
+   * - DR-39
+     - A 14 ps margin rested on endpoints that release 1.1 had repaired to
+       20 ps. Endpoints with long wires read up to 22.4 ps worse in sign-off
+       than at global route.
+     - minor
+     - The margin was checked on a layout repaired to 14 ps before it was
+       set: sign-off's worst hold on run hold-1 was +12.8 ps at FF, so no
+       endpoint lost more than 1.2 ps from the repair's target. The margin
+       is 10 ps.
+     - * run hold-1: ``signoff run --only slack``, hold +12.8 ps
+       * run signoff-7: hold at every corner in both modes
+   * - DR-40
+     - A 6 ps port guard, with the 14 ps margin, left about 1 ps over the
+       18.7 ps by which sign-off read the scan inputs worse than the flow on
+       run pd-final-2.
+     - minor
+     - The ports keep 20 ps in the flow, as in release 1.1: the 10 ps margin
+       and a guard of 10 ps.
+     - * run signoff-7: port hold in both modes at SS and FF
+   * - DR-41
+     - Shift mode times hold into every register's D pin, which no register
+       takes while scan_en is 1. Those paths cost buffers on functional paths
+       against the 97 ps of shift skew, and they stand for no capture test,
+       because capture is no mode of the specification.
+     - minor
+     - The shift constraints drop hold into D pins, with the reason beside
+       the line. ``make check-shift-select`` shows every register's select at
+       1 under the shift constraints (18,046 registers), and fails in func.
+     - * run signoff-7: shift hold and the exceptions check
+       * ``make check-shift-select`` in ``make signoff``
+   * - DR-42
+     - Ordering the chains by regional tree keeps the crossings between trees
+       few, but the new neighbours may still miss hold within a tree, where
+       the shift skew reaches about 85 ps. No lockup latch is added, the scan
+       shift simulation has no delays, and the tester's chain lengths may
+       change.
+     - minor
+     - The chains keep their lengths and ends. Hold within a tree is left to
+       repair and judged by sign-off in shift. The chain table in the
+       integration guide is regenerated from the final layout.
+     - * run signoff-7: shift hold at SS and FF, the scan shift simulation of
+         every chain, the floorplan check's chain rules
+   * - DR-43
+     - With the path built in the floorplan, the chip may already route to
+       release 1.1's abstract, and the ECO's target would add the path again.
+     - minor
+     - The ECO and its configuration are retired. The path is derived by the
+       same rules and lands at the same place, and the abstract is compared
+       with release 1.1's.
+     - * run signoff-7: the abstract check, the final floorplan check with the
+         path and the monitor trial
 
 Two limits of the design as built were found in the RTL after the review, and the
 specifications state them:

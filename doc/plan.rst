@@ -242,7 +242,11 @@ The block has two modes.
    test_mode and scan_en are 1. The mux at each root selects scan_clk, the regional
    gates are held open by their test enable, and the macros are disabled. The ten
    scan chains are stitched in the layout flow (section Scan). Each chain stays
-   within one clock root, so no lockup latch is needed.
+   within one clock root, so no lockup latch is needed. Every register takes
+   its scan input while scan_en is 1, so the shift constraints drop hold into
+   the registers' D pins, and ``make check-shift-select`` shows the select at
+   1 on every register under them. Capture under scan_clk is no mode of this
+   specification, so no mode times it.
 
 Insertion delay must be at most 350 ps and skew at most 80 ps for clk_line and
 clk_fab, regional gates and macro clock pins included.
@@ -477,6 +481,43 @@ ungated leaf next to the gate (section Gate enables).
 
 The enable slack is reported from the routed database in section Trunk plan from
 the routed layout, and sign-off's gating checks time the same paths.
+
+Hold repair
+-----------
+
+The flow repairs hold twice, after the tree with the placement's parasitics and
+after global routing with the global routes', at SS and FF in both modes. Each
+repair keeps a margin over the specification's 10 ps hold uncertainty, because
+the detailed routes and sign-off's extraction move each endpoint's slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14 36
+
+   * - Endpoints
+     - Margin (ps)
+     - Reason
+   * - every endpoint
+     - 10
+     - a layout repaired to 14 ps read no hold slack under 12.8 ps in sign-off
+   * - port paths, in addition
+     - 10
+     - the flow counts the port budgets from another reference register than
+       sign-off, which read the scan inputs up to 18.7 ps worse
+
+The ports' extra margin is applied while the flow reads the constraints
+(``read_modes``), which lowers each port's minimum delay for the two repairs
+only. The constraint files, the views and sign-off keep the specification's
+minimum of 0. Release 1.1 kept 20 ps at every endpoint and inserted 11,317
+hold cells.
+
+The SRAM views ask for 50 ps of hold at every input, and a queue bank's write
+data register drives its SRAM through one inverter, about 50 ps at FF, so
+most SRAM data inputs need padding. Hold repair may use the kit's delay cells
+(HB1xp67 to HB4xp67) for that, which give several buffers' delay in one cell,
+and nothing else uses them. Clocking the SRAMs ahead of their registers was
+tried and broke the 80 ps skew limit, which counts the SRAMs' clock pins (run
+record "Hold recovery trials", DR-37).
 
 .. include:: sections/floorplan.rst
 

@@ -171,7 +171,7 @@ route, with no via outside the keep-out, and the chip continues it on M5
 beyond the north edge.
 
 =================================  ==============================================
-Setting (``eco/config.mk``)        Value
+Setting (``flow/config.mk``)       Value
 =================================  ==============================================
 Monitor signal wires               8
 Path layer                         M5
@@ -180,9 +180,9 @@ Entry into the keep-out            5 um south of its north edge
 Clearance from the north pins      10 um
 =================================  ==============================================
 
-The path is added to the routed layout of release 1.0 by a metal-only ECO
-(``eco/path.tcl``, ``make eco``), which derives it by query, as the floorplan
-derives the keep-out:
+The floorplan stage derives the path by query, as it derives the keep-out,
+once the power grid and the pins are in (``flow/monitor_path.tcl``, which
+``flow/floorplan.tcl`` sources):
 
 - it finds the keep-out by its placement blockage and the M5 supply straps
   that cross it,
@@ -205,11 +205,11 @@ when the block's origin lies on the chip's M5 track grid. The die's width
 is not on the same grid by itself. On a track grid offset by 0.030 um, 15 of
 the path's tracks can be used (design review DR-32).
 
-The ECO then places a routing blockage on M5 over the path, removes the routes
-of every net that has an M5 shape within the path or within 0.072 um of it,
-and routes those nets again. It keeps every cell, the clock tree, the pins and
-the outline. The blockage stays in the layout and marks the path for the views
-and for the floorplan check.
+The floorplan stage then places a routing blockage on M5 over the path.
+Placement, the clock tree and routing all respect it, so no wire of the block
+enters the path and no net has to be rerouted. The blockage stays in the
+layout up to the final stage and marks the path for the views and for the
+floorplan check.
 
 ==================================  ============================================  ==========
 Path in the final layout            Place (um, from the die's south-west corner)  Run
@@ -221,10 +221,12 @@ Distance to the straps              2.088 um west, 2.112 um east                
 Nearest north pin                   ``clk_cfg``, 184.7 um east                    eco-path-2
 ==================================  ============================================  ==========
 
-In release 1.0 no net had an M5 shape within the path or 0.072 um of it
-(run eco-path-2), so the ECO reroutes no net, and the layout differs from
-release 1.0's by the blockage alone. The north pins (``cfg_*``, ``clk_cfg``,
-``rst_cfg_n``) lie east of x = 221 um.
+Release 1.1 added the path by a metal-only ECO on release 1.0's routed
+layout, and release 1.2 builds it in the floorplan at the same place. The
+figures above are those of release 1.1's layout (run eco-path-2), and the
+floorplan log of release 1.2 reports the same gap, tracks, opening and nearest
+pin. The north pins (``cfg_*``, ``clk_cfg``, ``rst_cfg_n``) lie east of
+x = 221 um.
 
 The monitor takes VDD and VSS from the block's M5 straps over the keep-out.
 Five pairs cross it, 0.12 um wide at a 5.4 um pitch, VSS to the west of VDD in
@@ -294,11 +296,17 @@ ten chains.
 
 Each chain stays within one clock domain. Every domain gets one chain, and the
 other chains go to the domain with the most flops per chain. The flops of a
-domain are cut into columns by x, one column a chain, and each chain runs up
-the west half of its column and down the east half, so that it starts and ends
-near the south edge. A chain never ends on a synchronizer's first stage (a flop
-fed from a port or from another domain). The chains are numbered by the order
-of the ``scan_in`` pins along the south edge.
+domain are ordered by the regional tree that clocks them (the clock gate above
+them, or the ungated root) and then by x, and cut into equal parts, one a
+chain. A chain therefore runs through one tree's flops before it moves to the
+next, and crosses between trees only where its part spans two of them: 4
+links in all, against several hundred when the chains were cut by x alone.
+In shift the trees' clocks differ by tens of ps, so a link between two trees
+is the likeliest to miss hold. Within each tree the chain runs up the west
+half of its part and down the east half. A chain never ends on a
+synchronizer's first stage (a flop fed from a port or from another domain).
+The chains are numbered by the order of the ``scan_in`` pins along the south
+edge.
 
 =======  ========  ==============
 Chains   Domain    Flops
