@@ -47,9 +47,11 @@ set_output_delay {*}$tester -min 0 $functional_outputs
 
 # Functional captures
 # scan_en holds every scan flop's select on SI in this mode, so no register takes its D input while the chains
-# shift, and hold into D is no check of this mode (scripts/check_shift_select.tcl shows the select at 1 on every
-# register under this file's case analysis). Capture under scan_clk is no mode of the specification.
-set_false_path -hold -to [get_pins -of_objects [all_registers -edge_triggered] -filter "name == D"]
+# shift, and hold from one register into another's D is no check of this mode (scripts/check_shift_select.tcl
+# shows the select at 1 on every register under this file's case analysis). Paths from the ports keep their hold
+# check. Capture under scan_clk is no mode of the specification.
+set_false_path -hold -from [all_registers -edge_triggered -clock_pins] \
+    -to [get_pins -of_objects [all_registers -edge_triggered] -filter "name == D"]
 
 # Resets
 # Bound each raw reset to its synchronizers' first stages and drop the hold check, since the pin is asynchronous.

@@ -462,7 +462,7 @@ entry says so and names what will.
        reads them through a wrapper that lowers each port's minimum delay by
        PORT_HOLD_GUARD in the two repair steps only (``read_modes`` in the
        flow's corner setup).
-     - * run signoff-7: ``make views`` passes the stand-alone constraints'
+     - * run signoff-8: ``make views`` passes the stand-alone constraints'
          check at SS, TT and FF
    * - DR-37
      - Clocking the SRAMs 45 ps ahead of their registers would break the
@@ -476,7 +476,7 @@ entry says so and names what will.
        repair may use the kit's delay cells for their inputs' 50 ps of hold.
      - * runs hold-4, hold-5, hold-7 and hold-8: skew 109.0, 104.1, 111.9
          and 119.9 ps at SS (run record "Hold recovery trials")
-       * run signoff-7: the clock report at SS and FF
+       * run signoff-8: the clock report at SS and FF
    * - DR-38
      - The lead was set against the first register on the SRAM's nearest
        leaf, not against the registers that write it, with placement
@@ -486,7 +486,7 @@ entry says so and names what will.
      - minor
      - The lead is dropped (DR-37), so the SRAM clock pins are balanced with
        their registers as before. The SRAM figures stay marked as estimates.
-     - * run signoff-7: hold at every corner in both modes
+     - * run signoff-8: hold at every corner in both modes
    * - DR-39
      - A 14 ps margin rested on endpoints that release 1.1 had repaired to
        20 ps. Endpoints with long wires read up to 22.4 ps worse in sign-off
@@ -497,7 +497,7 @@ entry says so and names what will.
        endpoint lost more than 1.2 ps from the repair's target. The margin
        is 10 ps.
      - * run hold-1: ``signoff run --only slack``, hold +12.8 ps
-       * run signoff-7: hold at every corner in both modes
+       * run signoff-8: hold at every corner in both modes
    * - DR-40
      - A 6 ps port guard, with the 14 ps margin, left about 1 ps over the
        18.7 ps by which sign-off read the scan inputs worse than the flow on
@@ -505,17 +505,19 @@ entry says so and names what will.
      - minor
      - The ports keep 20 ps in the flow, as in release 1.1: the 10 ps margin
        and a guard of 10 ps.
-     - * run signoff-7: port hold in both modes at SS and FF
+     - * run signoff-8: port hold in both modes at SS and FF
    * - DR-41
      - Shift mode times hold into every register's D pin, which no register
        takes while scan_en is 1. Those paths cost buffers on functional paths
        against the 97 ps of shift skew, and they stand for no capture test,
        because capture is no mode of the specification.
      - minor
-     - The shift constraints drop hold into D pins, with the reason beside
-       the line. ``make check-shift-select`` shows every register's select at
-       1 under the shift constraints (18,046 registers), and fails in func.
-     - * run signoff-7: shift hold and the exceptions check
+     - The shift constraints drop hold on the paths from a register into
+       another's D pin, with the reason beside the line. Paths from the ports
+       keep their hold check, which sign-off requires of every clocked port.
+       ``make check-shift-select`` shows every register's select at 1 under
+       the shift constraints (18,046 registers), and fails in func.
+     - * run signoff-8: shift hold and the exceptions check
        * ``make check-shift-select`` in ``make signoff``
    * - DR-42
      - Ordering the chains by regional tree keeps the crossings between trees
@@ -527,7 +529,7 @@ entry says so and names what will.
      - The chains keep their lengths and ends. Hold within a tree is left to
        repair and judged by sign-off in shift. The chain table in the
        integration guide is regenerated from the final layout.
-     - * run signoff-7: shift hold at SS and FF, the scan shift simulation of
+     - * run signoff-8: shift hold at SS and FF, the scan shift simulation of
          every chain, the floorplan check's chain rules
    * - DR-43
      - With the path built in the floorplan, the chip may already route to
@@ -536,7 +538,7 @@ entry says so and names what will.
      - The ECO and its configuration are retired. The path is derived by the
        same rules and lands at the same place, and the abstract is compared
        with release 1.1's.
-     - * run signoff-7: the abstract check, the final floorplan check with the
+     - * run signoff-8: the abstract check, the final floorplan check with the
          path and the monitor trial
 
 Two limits of the design as built were found in the RTL after the review, and the

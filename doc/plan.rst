@@ -243,9 +243,10 @@ The block has two modes.
    gates are held open by their test enable, and the macros are disabled. The ten
    scan chains are stitched in the layout flow (section Scan). Each chain stays
    within one clock root, so no lockup latch is needed. Every register takes
-   its scan input while scan_en is 1, so the shift constraints drop hold into
-   the registers' D pins, and ``make check-shift-select`` shows the select at
-   1 on every register under them. Capture under scan_clk is no mode of this
+   its scan input while scan_en is 1, so the shift constraints drop hold on
+   the paths from one register into another's D pin, and ``make
+   check-shift-select`` shows the select at 1 on every register under them.
+   Paths from the ports into D pins keep their hold check. Capture under scan_clk is no mode of this
    specification, so no mode times it.
 
 Insertion delay must be at most 350 ps and skew at most 80 ps for clk_line and

@@ -19,8 +19,12 @@ What every trial has
 - The SRAMs' clock pins are fed from higher up their register trees, one
   level at a time, until each is clocked ``CTS_MACRO_LEAD`` ahead of the
   registers on its nearest leaf at SS, by the placement's estimate.
-- From hold-2 on, shift mode drops hold into the registers' D pins (run
-  record "Hold repair classes", DR-41).
+- From hold-2 to hold-13, shift mode drops hold into every register's D pin
+  (run record "Hold repair classes", DR-41). Sign-off's early check in CI then
+  failed: it requires every clocked port to keep its hold check, and the
+  functional inputs, timed against scan_clk in shift, reach D pins alone. From
+  hold-14 on, only paths from one register into another's D pin drop hold in
+  shift.
 
 Results
 -------
@@ -85,6 +89,8 @@ hold-11  hold-10, with setup repair after global routing  about       not run
 hold-12  margin 8 ps, port guard 12 ps                    4,107       not run
 hold-13  hold-10, with the tree step's hold repair on     3,737 after stopped
          global routes                                    the tree
+hold-14  hold-10, with shift's hold exception held to     4,080       in
+         paths from registers                                         signoff-8
 =======  ===============================================  ==========  ========
 
 hold-9's clock report gives 66.6 ps at SS and 47.3 ps at FF for clk_line,
@@ -108,6 +114,14 @@ The columns in ``runs/runs.csv`` give each trial's final setup at SS and hold
 at FF from the flow's extraction, where they were read before the folder was
 used again, and a dash where they were not.
 
-hold-10 is the best layout and the one that release 1.2 builds: 4,051 hold
-cells (294.0 um2), 51 over the limit of 4,000. The count target is therefore
-listed as open in ``tb/pending``.
+hold-10 was the best layout, with 4,051 hold cells (294.0 um2). The first
+record run on it, signoff-7, was stopped when a clean-clone CI run of the same
+commit failed sign-off's early check: the shift constraints had cut hold on
+every path into a D pin, those from the functional inputs too, and sign-off
+requires every clocked port to keep its hold check. hold-14 is hold-10 with
+the narrower exception (register to D pin only), which passed the early check
+(constrained, exceptions and sdc). It inserts 4,080 hold cells (295.5 um2):
+2,994 pad SRAM inputs, 489 paths through logic, 401 register D pins and 196
+scan links (``make hold-cells`` with ``--classes``). That is 80 over the limit
+of 4,000, so the count target is listed as open in ``tb/pending``. Release
+1.2 builds hold-14's layout.

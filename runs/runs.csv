@@ -53,3 +53,5 @@ hold-10,2026-12-26,final,26.1,0.0,9.4,-,-,40723,102314
 hold-11,2026-12-26,final,24.3,0.0,9.5,-,-,-,-
 hold-12,2026-12-26,final,26.9,0.0,8.4,-,-,40726,102392
 hold-13,2026-12-26,route,-,-,-,-,not routed,-,-
+hold-14,2026-12-26,final,32.4,0.0,9.5,-,-,40762,102473
+signoff-7,2026-12-26,signoff --record (stopped),-,-,-,-,-,-,-

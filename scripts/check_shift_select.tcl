@@ -1,7 +1,7 @@
 # Scan select in shift: the proof behind shift mode's false hold paths into D
 #
-# constraints/shift.sdc drops hold into every register's D pin, because scan_en holds each scan flop's select on SI
-# while the chains shift. This check reads the final database with that mode's constraints and asks the timer's
+# constraints/shift.sdc drops hold on the paths from one register into another's D pin, because scan_en holds each
+# scan flop's select on SI while the chains shift. This check reads the final database with that mode's constraints and asks the timer's
 # constant propagation for the value at each register's scan enable pin: every edge-triggered register with a D
 # pin, which the exception names, must be a scan flop, and its SE pin must be at 1. SELECT_MODE names the mode (shift by default); in
 # func, where scan_en is 0, the check fails, which shows it can.
