@@ -437,23 +437,23 @@ Trunk plan from the routed layout
 
 The trunk plan below is generated from the routed layout with its extracted
 parasitics by ``make trunk-plan``, which ``make signoff`` runs and which fails
-where a figure misses its limit. The figures are those of run pd-final-7, the
-layout of release 1.0's sign-off run, signoff-4. Release 1.1's ECO keeps every
-clock wire, and the trunk plan of its layout (run signoff-5) gives the same.
+where a figure misses its limit. The figures are those of run hold-14, release
+1.2's layout. Its trunk plan passes at SS and FF.
 
 .. include:: generated/trunk_plan.rst
 
-The trunk is shorter than budgeted above. It runs about 150 um on M6 from the
-root mux to the gates, which stand near the middle of the central channel, and
-the dist and encapsulator gates, nearer the pin, are held back by delay buffers
-instead of wire. The regional trees then reach the far sinks (the ingress FIFOs' read
-clocks in the north-west, about 380 um of route from the clk_line pin). The
-latest pin is the VCG FIFO memory's write clock, which stands 40 um from its
-registers so that it does not share a hot window with the descriptor table.
-In shift the same trees hang below scan_clk's own path to the root muxes, so
-the insertion is higher and the skew, taken without removing the common path's
-derates, reaches about 97 ps. The 80 ps limit is judged in func, where the
-trees carry the line and fabric clocks.
+The trunk is shorter than budgeted above. It runs about 185 um on M6 from the
+root mux to the gates. The queue, ingress and encapsulator gates stand near
+the middle of the central channel, and the dist gate east of the descriptor
+column. The dist, encapsulator and ingress gates are held back by three, two
+and one delay buffers instead of wire, and the ungated root by two. The
+regional trees then reach the far sinks, the ingress FIFOs' read clocks in the
+north-west (about 380 um of route from the clk_line pin in run pd-final-7,
+release 1.0's layout). Section Clock tree names the latest pins. In shift the
+same trees hang below scan_clk's own path to the root muxes, so the insertion
+is higher and the skew, taken without removing the common path's derates,
+reaches 84.3 ps at SS. The 80 ps limit is judged in func, where the trees
+carry the line and fabric clocks.
 
 Gate-enable budget
 ------------------
@@ -602,4 +602,11 @@ Release 1.1 adds the monitor path to that layout by a metal-only ECO (section
 Monitor connections), and its sign-off runs, signoff-5 with the record and
 signoff-6 with the release bars, judge the ECO's layout with its own
 configuration, which also holds it to release 1.0's netlist, placement, clock
-tree, pins and outline. Every run is recorded in ``runs/``.
+tree, pins and outline. Release 1.2's layout (run hold-14) is judged by the
+record run signoff-8 and the release run signoff-9, both with
+``signoff/rosendale_gfp.toml``. Release 1.2 misses its own limit of 4,000 hold
+cells with 4,080, so release 1.1 stays the signed-off release. Run signoff-8
+fails as well, because its power on the workload (188.96 mW) misses release
+1.2's goal of at most 188.95 mW. Every other check of the sign-off command
+that applies passes, and of the project's scripts only the hold-cell count
+fails. Every run is recorded in ``runs/``.

@@ -34,8 +34,10 @@ rows, and the real start is a little above 53%.
 The die must also stay within 75,000 um2, the slice's share of the four-slice
 tiling. Where 53% would need a larger die, the script shrinks the core to the
 largest at 1.5:1 that fits, and the start rises above 53%. That is the case
-for the current netlist (run pd-final-7), whose changes after the freeze added
-3.8% of cells: 53% would need a die of 75,349 um2.
+for the current netlist, whose changes after the freeze added 3.8% of cells.
+At 53% it would need a die of 75,349 um2. The table gives the floorplan of
+release 1.2's layout (run hold-14), whose outline is that of releases 1.0 and
+1.1.
 
 =======================================  ======================
 Figure                                   Value
@@ -52,13 +54,14 @@ Utilization at the floorplan, measured   53.5%
 
 On the frozen netlist (84,777 cells, run fp-1) 53% fitted, with a die of
 333.774 x 223.020 um (74,438 um2) and a measured start of 53.2%. Timing and
-hold repair add cells after the floorplan, so the utilization rises to about
-56% after routing.
+hold repair add cells after the floorplan, so the utilization rises to 55%
+after routing in run hold-14 (design area 40,762 um2).
 
 Regions
 -------
 
-The places are those of run pd-final-7 and move with the outline.
+The places are those of run hold-14, release 1.2's layout, and move with the
+outline. Releases 1.0 and 1.1 had the macros at the same places.
 
 ==========================  ==================================  =======================================================
 Region                      Place (um)                          Contents
@@ -137,14 +140,14 @@ the limits, so the map is an estimate. Most of the cluster's power is the
 three FIFOs' own, so the result holds while their power stays in proportion
 to the VCG FIFO memory's, which has the same view.
 
-On the routed layout of run pd-final-7, with the instance power of run
-signoff-check-7 (189.0 mW), the hottest point lies at x 35 um, y 150 um
-(15.92 mW), 0.6 um east and 5.2 um south of the keep-out's centre, and the
-keep-out's own window holds 15.33 mW. The next hottest point more than one
-window away lies over the VCG FIFO memory (12.20 mW, 23% below). With windows
-of 60 to 100 um the hottest point lies 6 to 26 um east and up to 20 um south of
-the keep-out's centre, towards the south FIFO, the east FIFO and the fabric
-logic, just outside the keep-out.
+The power map of run signoff-8 is taken on release 1.2's routed layout (run
+hold-14), with the workload's instance power of that run (189.0 mW). The
+hottest point lies at x 35 um, y 150 um (16.01 mW), 0.6 um east and 5.2 um
+south of the keep-out's centre, and the keep-out's own window holds 15.39 mW.
+The next hottest point more than one window away lies over the VCG FIFO memory
+(12.13 mW, 24% below). With windows of 60 to 100 um the hottest point lies 6 to
+26 um east and 15 to 30 um south of the keep-out's centre, towards the south
+FIFO, the east FIFO and the fabric logic, outside the keep-out.
 
 The routed layout of run pd-final-6, with the keep-out between the first two
 north bank pairs, fails the rule: its hottest point lies over the VCG FIFO
@@ -214,19 +217,19 @@ floorplan check.
 ==================================  ============================================  ==========
 Path in the final layout            Place (um, from the die's south-west corner)  Run
 ==================================  ============================================  ==========
-Gap between the strap pairs         x 34.032 to 39.120                            eco-path-2
-Tracks                              x 36.204 to 36.924, 16 at 0.048 um            eco-path-2
-Opening on M5                       x 36.120 to 37.008, y 162.670 to 223.830      eco-path-2
-Distance to the straps              2.088 um west, 2.112 um east                  eco-path-2
-Nearest north pin                   ``clk_cfg``, 184.7 um east                    eco-path-2
+Gap between the strap pairs         x 34.032 to 39.120                            hold-14
+Tracks                              x 36.204 to 36.924, 16 at 0.048 um            hold-14
+Opening on M5                       x 36.120 to 37.008, y 162.670 to 223.830      hold-14
+Distance to the straps              2.088 um west, 2.112 um east                  hold-14
+Nearest north pin                   ``clk_cfg``, 184.7 um east                    hold-14
 ==================================  ============================================  ==========
 
 Release 1.1 added the path by a metal-only ECO on release 1.0's routed
 layout, and release 1.2 builds it in the floorplan at the same place. The
-figures above are those of release 1.1's layout (run eco-path-2), and the
-floorplan log of release 1.2 reports the same gap, tracks, opening and nearest
-pin. The north pins (``cfg_*``, ``clk_cfg``, ``rst_cfg_n``) lie east of
-x = 221 um.
+figures above are those of release 1.2's layout (run hold-14), whose floorplan
+log reports the gap, tracks, opening and nearest pin. The ECO of release 1.1
+(run eco-path-2) put the path at the same place. The north pins (``cfg_*``,
+``clk_cfg``, ``rst_cfg_n``) lie east of x = 221 um.
 
 The monitor takes VDD and VSS from the block's M5 straps over the keep-out.
 Five pairs cross it, 0.12 um wide at a 5.4 um pitch, VSS to the west of VDD in
@@ -313,10 +316,10 @@ Chains   Domain    Flops
 =======  ========  ==============
 1        clk_fab   1,111
 1        clk_cfg   92
-8        clk_line  2,022 or 2,023
+8        clk_line  2,105 or 2,106
 =======  ========  ==============
 
-The chain lengths are those of run rtl-flow-3.
+The chain lengths are those of run hold-14.
 
 Each chain output passes an AND gate with ``scan_en``, so that ``scan_out``
 stays low outside shift, as the RTL's tie does. ``scan_en`` gets a buffer tree
@@ -376,19 +379,19 @@ find every cell that it places by query, so the script follows the netlist.
 
 clk_line enters at the middle of the east edge, passes its root mux, and runs
 west along the central channel at mid-height. A BUFx16f stands beside the
-root mux and a second one at x 211 um. The four regional gates and the
+root mux and a second one at x 183 um. The four regional gates and the
 ungated tree's root hang on those two nets. Each gate is placed as far west as
 it can go without lengthening any path from the root to its region's sinks,
-which puts it at the east end of its region's registers (run pd-final-7):
+which puts it at the east end of its region's registers (run hold-14):
 
 ==========  ==========  ==============  =============================
 Region      Gate at x   Clock pins      Delay buffers before the gate
 ==========  ==========  ==============  =============================
-ungated     291 um      578             1
-dist        284 um      5,657           2
-encap       211 um      2,745           2
-ingress     190 um      2,155           0
-queue       178 um      5,708           0
+ungated     261 um      578             2
+dist        292 um      5,657           3
+encap       183 um      2,745           2
+ingress     147 um      2,155           1
+queue       160 um      5,708           0
 ==========  ==========  ==============  =============================
 
 The gates and root muxes are SLVT (ICGx4, AO22x2), and so are the trunk and
@@ -399,30 +402,32 @@ clocked by the ungated tree at the leaf latency, as the plan requires.
 
 Each macro clock pin is taken off its net before the tree is built and is
 hung on its own region's register tree afterwards, with a BUFx16f of its own
-beside the pin. Where no register leaf lies near a macro (the ingress FIFOs'
-read clocks), that buffer is fed by a branch one or two levels up the tree.
+beside the pin. Where no register leaf lies near a macro, that buffer is fed
+by a branch one or two levels up the tree. In run hold-14 these are the write
+clocks of the east ingress FIFO and of the VCG FIFO memory.
 
 Insertion and skew include every register and macro clock pin. Skew is the
 latest late arrival less the earliest early arrival, so it carries the 5%
 derates. ``make clock-report CLOCK_DB=build/flow/6_final.odb`` reports them and
-fails over 350 ps or 80 ps. The figures below are those of run pd-final-7, the
-layout of release 1.0's sign-off run, signoff-4, and its clock wires are those of
-release 1.1 too.
+fails over 350 ps or 80 ps. The figures below are those of run hold-14,
+release 1.2's layout.
 
 ==================  ==================  ==========  ==========
 Clock and corner    Insertion (ps)      Skew (ps)   Limit
 ==================  ==================  ==========  ==========
-clk_line, SS        214.4 to 289.3      74.9        350, 80
-clk_line, FF        146.1 to 194.3      48.3        350, 80
-clk_fab, SS         128.9 to 163.8      34.9        350, 80
-clk_fab, FF         81.6 to 107.8       26.2        350, 80
+clk_line, SS        225.6 to 292.9      67.3        350, 80
+clk_line, FF        150.1 to 198.6      48.6        350, 80
+clk_fab, SS         113.0 to 146.5      33.5        350, 80
+clk_fab, FF         73.9 to 97.3        23.4        350, 80
 ==================  ==================  ==========  ==========
 
-The latest clk_line pin is the VCG FIFO memory's write clock, which stands
-40 um below the descriptor table, away from its registers, so the skew margin
-is 5 ps at SS. Each region's insertion, its gate and the gate's enable slack
+At SS the latest clk_line pin is the clock pin of calendar bank 1 (292.9 ps)
+and the earliest a write data register of the queue (225.6 ps), so the skew
+margin is 12.7 ps. At FF the latest pin is the read clock of the west ingress
+FIFO (198.6 ps). Each region's insertion, its gate and the gate's enable slack
 are given in section Trunk plan from the routed layout. The gates cover 96.6%
-of the clk_line flops. The slowest edge inside the trees is 64.4 ps at SS.
+of the clk_line flops (run signoff-8). The slowest edge inside the trees is
+64.8 ps at SS.
 
 Checks
 ------
