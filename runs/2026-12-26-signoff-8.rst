@@ -110,9 +110,12 @@ the first of SRAM input, scan link, register D pin or logic among them.
 
 The cell area goal (15,200 um2) is met. The power goal misses by 0.011 mW.
 Internal power fell 0.22 mW, but switching power rose 0.23 mW and
-combinational power 0.16 mW, with 12.8 pF (7%) more wire capacitance. The chains' new order, which
-gives up the neighbours that placement chose, is the likeliest cause of the
-longer wire and was not measured alone. Both misses are listed in
+combinational power 0.16 mW, with 12.8 pF (7%) more wire capacitance. The
+nets that reach a scan input grew from 221,044 to 251,059 um of half-perimeter
+wire (``scripts/si_net_length.py`` on both final DEFs), about half of the
+59,048 um of extra routed wire: the chains' new order gives up some of the
+neighbours that placement chose, and those nets load register outputs in the
+functional mode too. Both misses are listed in
 ``tb/pending``, so release 1.2 is not signed off and release 1.1 stays the
 signed-off release.
 
