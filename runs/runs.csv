@@ -56,3 +56,4 @@ hold-13,2026-12-26,route,-,-,-,-,not routed,-,-
 hold-14,2026-12-26,final,32.4,0.0,9.5,-,-,40762,102473
 signoff-7,2026-12-26,signoff --record (stopped),-,-,-,-,-,-,-
 signoff-8,2026-12-26,signoff --record,39.5,0.0,9.0,0,0,40762,102450
+signoff-9,2026-12-26,signoff --release (unfinished here),-,-,-,-,-,-,-
