@@ -9,7 +9,8 @@ the built design found DR-21. A review of the frozen design found DR-22 to DR-25
 in the RTL, and a review of the revised floorplan, which moved the keep-out and
 the ingress FIFOs, found DR-26 to DR-31, and a review of the monitor path of
 release 1.1 found DR-32 to DR-35, and a review of the plan of release 1.2, which
-recovers the hold repair's area, found DR-36 to DR-43. Each fault below is fixed in the design,
+recovers the hold repair's area, found DR-36 to DR-43, and a review of the
+serpentine order within each regional tree found DR-44 to DR-47. Each fault below is fixed in the design,
 or the entry says what stays open, and the fixes are stated in the design
 specification and the interface specification as the RTL builds them.
 
@@ -540,6 +541,48 @@ entry says so and names what will.
        with release 1.1's.
      - * run signoff-8: the abstract check, the final floorplan check with the
          path and the monitor trial
+   * - DR-44
+     - The chains were wired to the scan_in pins in the order of their first
+       flops' x. The serpentine moved those flops, and on run power-1
+       scan_in[8] took the 92 flops of clk_cfg and scan_in[9] 2,106 of
+       clk_line, against the integration guide's table. Two chains' first
+       flops lay about 1 um apart in x, so the map rested on a near tie.
+     - major
+     - ``SCAN_CHAIN_DOMAINS`` names the domain of each scan_in, the stitch
+       step stops if it disagrees with the chains' shares, and a domain's
+       chains take its parts in turn.
+     - * the floorplan check's chain rules, which fail run power-1 on chains 8
+         and 9 and pass runs hold-14 and power-5
+   * - DR-45
+     - The floorplan check and the scan shift simulation take each chain's
+       length and domain from the netlist, so neither caught DR-44. The
+       number of links between regional trees is printed by the stitch step
+       and held by no check.
+     - minor
+     - The floorplan check holds each chain's domain to
+       ``SCAN_CHAIN_DOMAINS`` and the chains of a domain to within one flop of
+       each other. The crossings stay unchecked (4 links on run power-5, from
+       the stitch step's log).
+     - * the floorplan check on runs power-1 (fails) and power-5 (passes);
+         the crossings: open
+   * - DR-46
+     - DR-42's fix said the chains keep their ends, but nine of the ten chain
+       ends move with the serpentine, and the specification still described
+       the two-stripe order.
+     - minor
+     - The design specification (section Scan) and the integration guide
+       describe the serpentine and the fixed scan_in map, and take the chain
+       table from run power-5. The chains' ends are left to the placement, as
+       their order is, and the shift paths to scan_out are timed by sign-off.
+     - * run signoff-10: shift setup and hold at SS and FF, the scan shift
+         simulation of every chain
+   * - DR-47
+     - The stitch step printed each chain's link length before the last flop
+       was moved off a synchronizer's first stage, so the figure did not
+       describe the chain that was wired.
+     - minor
+     - The length is taken after the move.
+     - * run power-5's placement log (42,121 um of links in all)
 
 Two limits of the design as built were found in the RTL after the review, and the
 specifications state them:

@@ -40,6 +40,9 @@ export PIN_CORNER_AVOIDANCE = 5
 # Scan
 export SCAN_CHAINS = 10
 export SCAN_DOMAINS = clk_line clk_fab clk_cfg
+# Domain of each chain, from scan_in[0] up, as the integration guide gives it. A domain's chains take its columns
+# in turn.
+export SCAN_CHAIN_DOMAINS = clk_fab clk_line clk_line clk_line clk_line clk_line clk_line clk_line clk_line clk_cfg
 export SCAN_OUT_GATE = AND2x2_ASAP7_75t_R
 
 # Placement

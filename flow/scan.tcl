@@ -135,6 +135,30 @@ proc first_stage {flop domain domain_of} {
     return 0
 }
 
+# Order a group of flops, each {inst x y region}, as a serpentine: cut it by x into stripes of equal count, and
+# run up the first stripe, down the next and so on. For N flops spread evenly over W by H, a stripe of width w
+# costs about w/3 of x a link and H of y a stripe, so N w / 3 + H W / w, least at w = sqrt(3 W H / N), that is
+# sqrt(N W / (3 H)) stripes. Release 1.2's first order took two stripes whatever the group's shape.
+proc serpentine {group} {
+    set count [llength $group]
+    if {$count < 2} {
+        return [lmap entry $group { lindex $entry 0 }]
+    }
+    set xs [lmap entry $group { lindex $entry 1 }]
+    set ys [lmap entry $group { lindex $entry 2 }]
+    set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+    set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    set stripes [expr {max(1, min($count, round(sqrt($count * double($width) / (3.0 * $height)))))}]
+    set sorted [lsort -integer -index 1 $group]
+    set order {}
+    for {set stripe 0} {$stripe < $stripes} {incr stripe} {
+        set part [lrange $sorted [expr {$stripe * $count / $stripes}] [expr {($stripe + 1) * $count / $stripes - 1}]]
+        set direction [expr {$stripe % 2 ? "-decreasing" : "-increasing"}]
+        lappend order {*}[lmap entry [lsort -integer $direction -index 2 $part] { lindex $entry 0 }]
+    }
+    return $order
+}
+
 # Stitch the scan flops into chains by place, each chain within one clock domain
 proc stitch_scan_chains {chain_count} {
     set block [ord::get_db_block]
@@ -178,9 +202,10 @@ proc stitch_scan_chains {chain_count} {
     # Order each domain by regional tree, then cut it into columns
     # A chain runs through one tree's flops before it moves to the next, so that it crosses between trees, whose
     # clocks differ by tens of ps in shift, only where its share of the domain spans two of them. Within a tree
-    # the chain runs up the west half and down the east half of its column.
+    # the chain runs in a serpentine through the tree's part of its column (see serpentine).
     set chains {}
     set crossings 0
+    set total_link_length 0
     dict for {domain members} $flops {
         set members [lsort -index 3 [lsort -integer -index 1 $members]]
         set share [dict get $shares $domain]
@@ -191,13 +216,9 @@ proc stitch_scan_chains {chain_count} {
             set regions [lsort -unique [lmap entry $part { lindex $entry 3 }]]
             foreach region $regions {
                 set group [lsearch -all -inline -exact -index 3 $part $region]
-                set half [expr {[llength $group] / 2}]
-                set up [lsort -integer -index 2 [lrange $group 0 [expr {$half - 1}]]]
-                set down [lsort -integer -decreasing -index 2 [lrange $group $half end]]
-                lappend chain {*}[lmap entry [concat $up $down] { lindex $entry 0 }]
+                lappend chain {*}[serpentine $group]
             }
             incr crossings [expr {[llength $regions] - 1}]
-            puts "scan: a chain of $domain through [llength $regions] regional trees: [join $regions {, }]"
             for {set last [expr {[llength $chain] - 1}]} {$last >= 0} {incr last -1} {
                 if {![first_stage [lindex $chain $last] $domain $domain_of]} {
                     break
@@ -208,23 +229,38 @@ proc stitch_scan_chains {chain_count} {
             }
             set tail [lindex $chain $last]
             set chain [concat [lreplace $chain $last $last] [list $tail]]
-            lassign [[lindex $chain 0] getLocation] start_x
-            lappend chains [list $start_x $domain $chain]
+            set link_length 0
+            for {set link 1} {$link < [llength $chain]} {incr link} {
+                lassign [[lindex $chain [expr {$link - 1}]] getLocation] from_x from_y
+                lassign [[lindex $chain $link] getLocation] to_x to_y
+                incr link_length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+            }
+            set total_link_length [expr {$total_link_length + $link_length}]
+            puts [format "scan: a chain of %s through %d regional trees (%s), %.0f um of links at the first placement" \
+                $domain [llength $regions] [join $regions {, }] [expr {$link_length / double([$block getDbUnitsPerMicron])}]]
+            dict lappend chains $domain $chain
         }
     }
     puts "scan: $crossings links cross between regional trees"
+    puts [format "scan: %.0f um of links in all at the first placement, flop to flop" \
+        [expr {$total_link_length / double([$block getDbUnitsPerMicron])}]]
 
-    # Wire the chains from west to east, each to the next scan input pin along the south edge
-    set inputs {}
-    for {set index 0} {$index < $chain_count} {incr index} {
-        set bterm [$block findBTerm "scan_in\[$index\]"]
-        lappend inputs [list $index [[[lindex [$bterm getBPins] 0] getBBox] xMin]]
+    # Give each scan input the domain that the integration guide names for it, and its chains in column order
+    set port_domains $::env(SCAN_CHAIN_DOMAINS)
+    if {[llength $port_domains] != $chain_count} {
+        error "scan: SCAN_CHAIN_DOMAINS names [llength $port_domains] chains, not $chain_count"
     }
-    set inputs [lsort -integer -index 1 $inputs]
+    dict for {domain share} $shares {
+        set named [llength [lsearch -all -exact $port_domains $domain]]
+        if {$named != $share} {
+            error "scan: $domain takes $share chains by its size, and SCAN_CHAIN_DOMAINS gives it $named"
+        }
+    }
     set scan_enable [[$block findBTerm scan_en] getNet]
-    foreach entry [lsort -integer -index 0 $chains] input $inputs {
-        lassign $entry start_x domain chain
-        set index [lindex $input 0]
+    for {set index 0} {$index < $chain_count} {incr index} {
+        set domain [lindex $port_domains $index]
+        set chain [lindex [dict get $chains $domain] 0]
+        dict set chains $domain [lrange [dict get $chains $domain] 1 end]
         set scan_in [$block findBTerm "scan_in\[$index\]"]
         set previous [$scan_in getNet]
         foreach inst $chain {

@@ -821,6 +821,9 @@ def check_chains(report, config, design, netlist, stage):
     unclocked = [f for f, d in domain.items() if d is None]
     report.check(not unclocked, f"{stage}: every scan flop has one functional clock" + (f" ({len(unclocked)} without)" if unclocked else ""))
 
+    planned = config.get("SCAN_CHAIN_DOMAINS", "").split()
+    report.check(len(planned) == count, f"{stage}: SCAN_CHAIN_DOMAINS names {len(planned)} chains, planned {count}")
+    lengths = {}
     stitched = set()
     for index in range(count):
         name = f"scan_in[{index}]"
@@ -850,6 +853,9 @@ def check_chains(report, config, design, netlist, stage):
         domains = {domain.get(f) for f in chain}
         if len(domains) != 1:
             problems.append(f"it crosses domains {sorted(str(d) for d in domains)}")
+        elif index < len(planned) and domains != {planned[index]}:
+            problems.append(f"it is on {next(iter(domains))}, where SCAN_CHAIN_DOMAINS names {planned[index]}")
+        lengths.setdefault(frozenset(domains), []).append(len(chain))
         if chain:
             last = chain[-1]
             data = netlist.net_of.get((last, "D"))
@@ -860,6 +866,10 @@ def check_chains(report, config, design, netlist, stage):
         report.check(chain and not problems,
                      f"{stage}: chain {index}: {len(chain)} flops on {'/'.join(sorted(str(d) for d in domains)) or 'none'}"
                      + (": " + "; ".join(problems) if problems else ""))
+    for domains, sizes in sorted(lengths.items(), key=lambda item: sorted(str(d) for d in item[0])):
+        name = "/".join(sorted(str(d) for d in domains)) or "none"
+        report.check(max(sizes) - min(sizes) <= 1,
+                     f"{stage}: the {len(sizes)} chains on {name} hold {min(sizes)} to {max(sizes)} flops, within one of each other")
     missing = len(flops) - len(stitched)
     report.check(missing == 0, f"{stage}: every scan flop is on a chain ({missing} left out)")
 

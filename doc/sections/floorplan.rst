@@ -305,21 +305,24 @@ chain. A chain therefore runs through one tree's flops before it moves to the
 next, and crosses between trees only where its part spans two of them: 4
 links in all, against several hundred when the chains were cut by x alone.
 In shift the trees' clocks differ by tens of ps, so a link between two trees
-is the likeliest to miss hold. Within each tree the chain runs up the west
-half of its part and down the east half. A chain never ends on a
+is the likeliest to miss hold. Within each tree the chain runs as a
+serpentine: the tree's part is cut by x into stripes of equal count, and the
+chain runs up one stripe and down the next. For N flops over a width W and a
+height H, sqrt(N W / 3 H) stripes give the shortest links, about a third of a
+stripe's width in x and H over N / stripes in y each. A chain never ends on a
 synchronizer's first stage (a flop fed from a port or from another domain).
-The chains are numbered by the order of the ``scan_in`` pins along the south
-edge.
+Each ``scan_in`` takes the domain that ``SCAN_CHAIN_DOMAINS`` names for it
+(the table below), and a domain's chains take its parts in turn.
 
-=======  ========  ==============
-Chains   Domain    Flops
-=======  ========  ==============
-1        clk_fab   1,111
-1        clk_cfg   92
-8        clk_line  2,105 or 2,106
-=======  ========  ==============
+=======  ========  ==============  ===========
+Chains   Domain    Flops           scan_in
+=======  ========  ==============  ===========
+1        clk_fab   1,111           0
+8        clk_line  2,105 or 2,106  1 to 8
+1        clk_cfg   92              9
+=======  ========  ==============  ===========
 
-The chain lengths are those of run hold-14.
+The chain lengths are those of run power-5.
 
 Each chain output passes an AND gate with ``scan_en``, so that ``scan_out``
 stays low outside shift, as the RTL's tie does. ``scan_en`` gets a buffer tree
