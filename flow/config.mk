@@ -79,8 +79,9 @@ export SETUP_SLACK_MARGIN = 5
 # "Hold repair classes").
 export HOLD_SLACK_MARGIN = 10
 export PORT_HOLD_GUARD = 10
-# Delay cells that hold repair alone may use
-export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# Delay cells that hold repair alone may use: the two largest, 29 and 38 ps at FF. With HB1xp67 and HB2xp67 too,
+# one SRAM input in four took two to four cells in a row (run record "Power and hold trials").
+export HOLD_DELAY_CELLS = HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Monitor path from the keep-out to the north edge, blocked on M5 in the floorplan
 export MONITOR_SIGNALS = 8
