@@ -514,9 +514,11 @@ hold cells.
 
 The SRAM views ask for 50 ps of hold at every input, and a queue bank's write
 data register drives its SRAM through one inverter, about 50 ps at FF, so
-most SRAM data inputs need padding. Hold repair may use the kit's delay cells
-(HB1xp67 to HB4xp67) for that, which give several buffers' delay in one cell,
-and nothing else uses them. Clocking the SRAMs ahead of their registers was
+most SRAM data inputs need padding. Hold repair may use the kit's two largest
+delay cells (HB3xp67 and HB4xp67, about 29 and 38 ps at FF) for that, which
+give several buffers' delay in one cell, and nothing else uses them. With the
+two smaller ones allowed too, one padded input in four took two to four cells
+in a row (run record "Power and hold trials"). Clocking the SRAMs ahead of their registers was
 tried and broke the 80 ps skew limit, which counts the SRAMs' clock pins (run
 record "Hold recovery trials", DR-37).
 
