@@ -57,3 +57,8 @@ hold-14,2026-12-26,final,32.4,0.0,9.5,-,-,40762,102473
 signoff-7,2026-12-26,signoff --record (stopped),-,-,-,-,-,-,-
 signoff-8,2026-12-26,signoff --record,39.5,0.0,9.0,0,0,40762,102450
 signoff-9,2026-12-26,signoff --release (unfinished here),-,-,-,-,-,-,-
+power-1,2026-12-27,final,29.3,0.0,7.0,-,0,40637,101903
+power-2,2026-12-27,final,29.0,0.0,9.8,-,0,40649,102151
+power-3,2026-12-27,final,28.5,0.0,7.3,-,0,40636,101894
+power-4,2026-12-27,final,29.3,0.0,8.1,-,0,40659,101625
+power-5,2026-12-27,final,22.4,0.0,7.0,-,0,40642,101330
