@@ -96,6 +96,8 @@ HB4xp67, 743 BUFx2 and 233 BUFx4: 2,479 pad SRAM inputs, 472 register D pins,
 What was not checked here
 -------------------------
 
-Only sign-off's power, slack, clocks and electrical checks ran on power-5
-before its record run (signoff-10). power-2 to power-4 had no sign-off check
-at all, and power-1 only the power check.
+Before its record run (signoff-10), only sign-off's power check and its
+slack, clocks and electrical checks ran on power-5 (``--only``). They passed,
+with +30.9 ps of setup and +7.5 ps of hold, and 188.42 mW. power-2 to power-4
+had no sign-off check at all, and power-1 only the power check. A clean-clone
+CI run of the commit that builds power-5 (7b7f0c8) passed in 24 minutes.
