@@ -463,7 +463,7 @@ entry says so and names what will.
        reads them through a wrapper that lowers each port's minimum delay by
        PORT_HOLD_GUARD in the two repair steps only (``read_modes`` in the
        flow's corner setup).
-     - * run signoff-8: ``make views`` passes the stand-alone constraints'
+     - * runs signoff-8 and signoff-10: ``make views`` passes the stand-alone constraints'
          check at SS, TT and FF
    * - DR-37
      - Clocking the SRAMs 45 ps ahead of their registers would break the
@@ -474,10 +474,11 @@ entry says so and names what will.
        an SRAM the clock's earliest pin and the skew 104 to 120 ps at SS, and
        no bound on the placement's estimate kept both. The lead is dropped.
        The SRAMs hang on their register trees as in release 1.1, and hold
-       repair may use the kit's delay cells for their inputs' 50 ps of hold.
+       repair may use the kit's delay cells for their inputs' 50 ps of hold
+       (HB3xp67 and HB4xp67 from run power-4 on).
      - * runs hold-4, hold-5, hold-7 and hold-8: skew 109.0, 104.1, 111.9
          and 119.9 ps at SS (run record "Hold recovery trials")
-       * run signoff-8: the clock report at SS and FF
+       * runs signoff-8 and signoff-10: the clock report at SS and FF
    * - DR-38
      - The lead was set against the first register on the SRAM's nearest
        leaf, not against the registers that write it, with placement
@@ -487,7 +488,7 @@ entry says so and names what will.
      - minor
      - The lead is dropped (DR-37), so the SRAM clock pins are balanced with
        their registers as before. The SRAM figures stay marked as estimates.
-     - * run signoff-8: hold at every corner in both modes
+     - * runs signoff-8 and signoff-10: hold at every corner in both modes
    * - DR-39
      - A 14 ps margin rested on endpoints that release 1.1 had repaired to
        20 ps. Endpoints with long wires read up to 22.4 ps worse in sign-off
@@ -498,7 +499,7 @@ entry says so and names what will.
        endpoint lost more than 1.2 ps from the repair's target. The margin
        is 10 ps.
      - * run hold-1: ``signoff run --only slack``, hold +12.8 ps
-       * run signoff-8: hold at every corner in both modes
+       * runs signoff-8 and signoff-10: hold at every corner in both modes
    * - DR-40
      - A 6 ps port guard, with the 14 ps margin, left about 1 ps over the
        18.7 ps by which sign-off read the scan inputs worse than the flow on
@@ -506,7 +507,7 @@ entry says so and names what will.
      - minor
      - The ports keep 20 ps in the flow, as in release 1.1: the 10 ps margin
        and a guard of 10 ps.
-     - * run signoff-8: port hold in both modes at SS and FF
+     - * runs signoff-8 and signoff-10: port hold in both modes at SS and FF
    * - DR-41
      - Shift mode times hold into every register's D pin, which no register
        takes while scan_en is 1. Those paths cost buffers on functional paths
@@ -518,7 +519,7 @@ entry says so and names what will.
        keep their hold check, which sign-off requires of every clocked port.
        ``make check-shift-select`` shows every register's select at 1 under
        the shift constraints (18,046 registers), and fails in func.
-     - * run signoff-8: shift hold and the exceptions check
+     - * runs signoff-8 and signoff-10: shift hold and the exceptions check
        * ``make check-shift-select`` in ``make signoff``
    * - DR-42
      - Ordering the chains by regional tree keeps the crossings between trees
@@ -527,10 +528,11 @@ entry says so and names what will.
        shift simulation has no delays, and the tester's chain lengths may
        change.
      - minor
-     - The chains keep their lengths and ends. Hold within a tree is left to
+     - The chains keep their lengths and their scan_in pins (DR-44), and
+       their ends follow the placement (DR-46). Hold within a tree is left to
        repair and judged by sign-off in shift. The chain table in the
        integration guide is regenerated from the final layout.
-     - * run signoff-8: shift hold at SS and FF, the scan shift simulation of
+     - * runs signoff-8 and signoff-10: shift hold at SS and FF, the scan shift simulation of
          every chain, the floorplan check's chain rules
    * - DR-43
      - With the path built in the floorplan, the chip may already route to
@@ -539,7 +541,7 @@ entry says so and names what will.
      - The ECO and its configuration are retired. The path is derived by the
        same rules and lands at the same place, and the abstract is compared
        with release 1.1's.
-     - * run signoff-8: the abstract check, the final floorplan check with the
+     - * runs signoff-8 and signoff-10: the abstract check, the final floorplan check with the
          path and the monitor trial
    * - DR-44
      - The chains were wired to the scan_in pins in the order of their first
