@@ -437,23 +437,24 @@ Trunk plan from the routed layout
 
 The trunk plan below is generated from the routed layout with its extracted
 parasitics by ``make trunk-plan``, which ``make signoff`` runs and which fails
-where a figure misses its limit. The figures are those of run hold-14, release
-1.2's layout. Its trunk plan passes at SS and FF.
+where a figure misses its limit. The figures are those of run power-5, release
+1.2's layout, as the sign-off run signoff-10 read them. Its trunk plan passes
+at SS and FF.
 
 .. include:: generated/trunk_plan.rst
 
-The trunk is shorter than budgeted above. It runs about 185 um on M6 from the
+The trunk is shorter than budgeted above. It runs about 160 um on M6 from the
 root mux to the gates. The queue, ingress and encapsulator gates stand near
 the middle of the central channel, and the dist gate east of the descriptor
-column. The dist, encapsulator and ingress gates are held back by three, two
-and one delay buffers instead of wire, and the ungated root by two. The
-regional trees then reach the far sinks, the ingress FIFOs' read clocks in the
-north-west (about 380 um of route from the clk_line pin in run pd-final-7,
-release 1.0's layout). Section Clock tree names the latest pins. In shift the
-same trees hang below scan_clk's own path to the root muxes, so the insertion
-is higher and the skew, taken without removing the common path's derates,
-reaches 84.3 ps at SS. The 80 ps limit is judged in func, where the trees
-carry the line and fabric clocks.
+column. The dist and encapsulator gates are held back by three and two delay
+buffers instead of wire, and the ungated root by two. The regional trees then
+reach the far sinks, the ingress FIFOs' read clocks in the north-west (about
+380 um of route from the clk_line pin in run pd-final-7, release 1.0's
+layout). Section Clock tree names the latest pins. In shift the same trees
+hang below scan_clk's own path to the root muxes, so the insertion is higher
+and the skew, taken without removing the common path's derates, reaches
+83.0 ps at SS. The 80 ps limit is judged in func, where the trees carry the
+line and fabric clocks.
 
 Gate-enable budget
 ------------------

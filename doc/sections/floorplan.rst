@@ -36,7 +36,7 @@ tiling. Where 53% would need a larger die, the script shrinks the core to the
 largest at 1.5:1 that fits, and the start rises above 53%. That is the case
 for the current netlist, whose changes after the freeze added 3.8% of cells.
 At 53% it would need a die of 75,349 um2. The table gives the floorplan of
-release 1.2's layout (run hold-14), whose outline is that of releases 1.0 and
+release 1.2's layout (run power-5), whose outline is that of releases 1.0 and
 1.1.
 
 =======================================  ======================
@@ -55,12 +55,12 @@ Utilization at the floorplan, measured   53.5%
 On the frozen netlist (84,777 cells, run fp-1) 53% fitted, with a die of
 333.774 x 223.020 um (74,438 um2) and a measured start of 53.2%. Timing and
 hold repair add cells after the floorplan, so the utilization rises to 55%
-after routing in run hold-14 (design area 40,762 um2).
+after routing in run power-5 (design area 40,642 um2).
 
 Regions
 -------
 
-The places are those of run hold-14, release 1.2's layout, and move with the
+The places are those of run power-5, release 1.2's layout, and move with the
 outline. Releases 1.0 and 1.1 had the macros at the same places.
 
 ==========================  ==================================  =======================================================
@@ -70,9 +70,9 @@ Ingress corner              x 13.1 to 55.8, y 108.6 to 172.0    three ingress FI
                                                                 of the keep-out, fabric logic west and south of them
 Keep-out                    x 21.9 to 46.9, y 142.7 to 167.7    process and thermal monitor, no cells, rows or M1 to M4
 South bank row              x 65.8 to 259.5, y 1.1 to 85.1      banks 0 to 7 in four facing pairs (MY, R0)
-North bank row              x 65.8 to 259.5, y 138.8 to top     banks 8 to 15 in four facing pairs (R180, MX)
+North bank row              x 65.8 to 259.5, y 138.7 to top     banks 8 to 15 in four facing pairs (R180, MX)
 Pair channels               12 um inside each pair              bank address, write and read registers, hold buffers
-Central channel             y 85.1 to 138.8                     write and read buses, scheduler, clock trunk
+Central channel             y 85.1 to 138.7                     write and read buses, scheduler, clock trunk
 Descriptor column           x 264.5 to 272.9                    descriptor table (R0) at mid-height, VCG FIFO memory
                                                                 (MY) 40 um below it
 East edge                   x 316.8 to 333.6                    calendar banks, R0 below and MX above the middle
@@ -140,12 +140,12 @@ the limits, so the map is an estimate. Most of the cluster's power is the
 three FIFOs' own, so the result holds while their power stays in proportion
 to the VCG FIFO memory's, which has the same view.
 
-The power map of run signoff-8 is taken on release 1.2's routed layout (run
-hold-14), with the workload's instance power of that run (189.0 mW). The
-hottest point lies at x 35 um, y 150 um (16.01 mW), 0.6 um east and 5.2 um
-south of the keep-out's centre, and the keep-out's own window holds 15.39 mW.
+The power map of run signoff-10 is taken on release 1.2's routed layout (run
+power-5), with the workload's instance power of that run (188.4 mW). The
+hottest point lies at x 35 um, y 150 um (16.05 mW), 0.6 um east and 5.2 um
+south of the keep-out's centre, and the keep-out's own window holds 15.44 mW.
 The next hottest point more than one window away lies over the VCG FIFO memory
-(12.13 mW, 24% below). With windows of 60 to 100 um the hottest point lies 6 to
+(12.14 mW, 24% below). With windows of 60 to 100 um the hottest point lies 6 to
 26 um east and 15 to 30 um south of the keep-out's centre, towards the south
 FIFO, the east FIFO and the fabric logic, outside the keep-out.
 
@@ -217,16 +217,16 @@ floorplan check.
 ==================================  ============================================  ==========
 Path in the final layout            Place (um, from the die's south-west corner)  Run
 ==================================  ============================================  ==========
-Gap between the strap pairs         x 34.032 to 39.120                            hold-14
-Tracks                              x 36.204 to 36.924, 16 at 0.048 um            hold-14
-Opening on M5                       x 36.120 to 37.008, y 162.670 to 223.830      hold-14
-Distance to the straps              2.088 um west, 2.112 um east                  hold-14
-Nearest north pin                   ``clk_cfg``, 184.7 um east                    hold-14
+Gap between the strap pairs         x 34.032 to 39.120                            power-5
+Tracks                              x 36.204 to 36.924, 16 at 0.048 um            power-5
+Opening on M5                       x 36.120 to 37.008, y 162.670 to 223.830      power-5
+Distance to the straps              2.088 um west, 2.112 um east                  power-5
+Nearest north pin                   ``clk_cfg``, 184.7 um east                    power-5
 ==================================  ============================================  ==========
 
 Release 1.1 added the path by a metal-only ECO on release 1.0's routed
 layout, and release 1.2 builds it in the floorplan at the same place. The
-figures above are those of release 1.2's layout (run hold-14), whose floorplan
+figures above are those of release 1.2's layout (run power-5), whose floorplan
 log reports the gap, tracks, opening and nearest pin. The ECO of release 1.1
 (run eco-path-2) put the path at the same place. The north pins (``cfg_*``,
 ``clk_cfg``, ``rst_cfg_n``) lie east of x = 221 um.
@@ -382,19 +382,19 @@ find every cell that it places by query, so the script follows the netlist.
 
 clk_line enters at the middle of the east edge, passes its root mux, and runs
 west along the central channel at mid-height. A BUFx16f stands beside the
-root mux and a second one at x 183 um. The four regional gates and the
+root mux and a second one at x 199 um. The four regional gates and the
 ungated tree's root hang on those two nets. Each gate is placed as far west as
 it can go without lengthening any path from the root to its region's sinks,
-which puts it at the east end of its region's registers (run hold-14):
+which puts it at the east end of its region's registers (run power-5):
 
 ==========  ==========  ==============  =============================
 Region      Gate at x   Clock pins      Delay buffers before the gate
 ==========  ==========  ==============  =============================
-ungated     261 um      578             2
-dist        292 um      5,657           3
-encap       183 um      2,745           2
-ingress     147 um      2,155           1
-queue       160 um      5,708           0
+ungated     290 um      578             2
+dist        286 um      5,657           3
+encap       199 um      2,745           2
+ingress     174 um      2,155           0
+queue       169 um      5,708           0
 ==========  ==========  ==============  =============================
 
 The gates and root muxes are SLVT (ICGx4, AO22x2), and so are the trunk and
@@ -406,31 +406,31 @@ clocked by the ungated tree at the leaf latency, as the plan requires.
 Each macro clock pin is taken off its net before the tree is built and is
 hung on its own region's register tree afterwards, with a BUFx16f of its own
 beside the pin. Where no register leaf lies near a macro, that buffer is fed
-by a branch one or two levels up the tree. In run hold-14 these are the write
+by a branch one or two levels up the tree. In run power-5 these are the write
 clocks of the east ingress FIFO and of the VCG FIFO memory.
 
 Insertion and skew include every register and macro clock pin. Skew is the
 latest late arrival less the earliest early arrival, so it carries the 5%
 derates. ``make clock-report CLOCK_DB=build/flow/6_final.odb`` reports them and
-fails over 350 ps or 80 ps. The figures below are those of run hold-14,
+fails over 350 ps or 80 ps. The figures below are those of run power-5,
 release 1.2's layout.
 
 ==================  ==================  ==========  ==========
 Clock and corner    Insertion (ps)      Skew (ps)   Limit
 ==================  ==================  ==========  ==========
-clk_line, SS        225.6 to 292.9      67.3        350, 80
-clk_line, FF        150.1 to 198.6      48.6        350, 80
-clk_fab, SS         113.0 to 146.5      33.5        350, 80
-clk_fab, FF         73.9 to 97.3        23.4        350, 80
+clk_line, SS        234.9 to 298.2      63.3        350, 80
+clk_line, FF        159.8 to 201.3      41.4        350, 80
+clk_fab, SS         108.6 to 139.9      31.3        350, 80
+clk_fab, FF         69.1 to 90.7        21.5        350, 80
 ==================  ==================  ==========  ==========
 
-At SS the latest clk_line pin is the clock pin of calendar bank 1 (292.9 ps)
-and the earliest a write data register of the queue (225.6 ps), so the skew
-margin is 12.7 ps. At FF the latest pin is the read clock of the west ingress
-FIFO (198.6 ps). Each region's insertion, its gate and the gate's enable slack
-are given in section Trunk plan from the routed layout. The gates cover 96.6%
-of the clk_line flops (run signoff-8). The slowest edge inside the trees is
-64.8 ps at SS.
+At SS the latest clk_line pin is the read clock of the west ingress FIFO
+(298.2 ps) and the earliest one of the distributor's input registers on the
+ungated tree (234.9 ps), so the skew margin is 16.7 ps. At FF the latest pin
+is a write data register of the queue (201.3 ps). Each region's insertion, its
+gate and the gate's enable slack are given in section Trunk plan from the
+routed layout. The gates cover 96.6% of the clk_line flops (run signoff-10).
+The slowest edge inside the trees is 68.8 ps at SS.
 
 Checks
 ------
