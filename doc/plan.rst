@@ -605,11 +605,11 @@ Release 1.1 adds the monitor path to that layout by a metal-only ECO (section
 Monitor connections), and its sign-off runs, signoff-5 with the record and
 signoff-6 with the release bars, judge the ECO's layout with its own
 configuration, which also holds it to release 1.0's netlist, placement, clock
-tree, pins and outline. Release 1.2's layout (run hold-14) is judged by the
-record run signoff-8 and the release run signoff-9, both with
-``signoff/rosendale_gfp.toml``. Release 1.2 misses its own limit of 4,000 hold
-cells with 4,080, so release 1.1 stays the signed-off release. Run signoff-8
-fails as well, because its power on the workload (188.96 mW) misses release
-1.2's goal of at most 188.95 mW. Every other check of the sign-off command
-that applies passes, and of the project's scripts only the hold-cell count
-fails. Every run is recorded in ``runs/``.
+tree, pins and outline. Release 1.2's layout (run power-5) is judged by the
+record run signoff-10 and the release run signoff-11, both with
+``signoff/rosendale_gfp.toml``, and both pass: every check of the sign-off
+command that applies, with the goals of at most 15,200 um2 of cells and
+188.95 mW on the workload, and every project script, with the count of at most
+4,000 hold cells. Release 1.2's first layout (run hold-14) missed the
+hold-cell count with 4,080 and the power goal with 188.96 mW in run
+signoff-8. Every run is recorded in ``runs/``.
