@@ -63,3 +63,4 @@ power-3,2026-12-27,final,28.5,0.0,7.3,-,0,40636,101894
 power-4,2026-12-27,final,29.3,0.0,8.1,-,0,40659,101625
 power-5,2026-12-27,final,22.4,0.0,7.0,-,0,40642,101330
 signoff-10,2026-12-27,signoff --record,30.9,0.0,7.5,0,0,40642,101307
+signoff-11,2026-12-27,signoff --release,30.9,0.0,7.5,0,0,40642,101307
