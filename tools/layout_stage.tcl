@@ -21,5 +21,6 @@ switch [file rootname [file tail $::env(LAYOUT_SCRIPT)]] {
     check_sdc { check_run clocked }
     hold_endpoints { check_run clocked }
     check_shift_select { check_run clocked }
+    failing_paths { check_run placement }
 }
 source $::env(LAYOUT_SCRIPT)

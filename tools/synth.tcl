@@ -38,7 +38,8 @@ set_dont_touch $instantiated
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # Keep the inner stages as hints for the equivalence check
-synthesize -stages $out/synth_stages
+# Build at high effort, which reaches the faster grade's clock with less area than the default
+synthesize -effort high -stages $out/synth_stages
 report_results
 write_netlist $out/synth.v
 report_cell_usage > $out/synth_cells.txt
