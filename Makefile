@@ -8,6 +8,10 @@ include flow/config.mk
 include tools/tools.mk
 
 FINAL_DB = $(RESULTS_DIR)/6_final
+
+# Speed grade that the head builds and signs off: the faster one, clk_line at 1399.68 MHz
+SIGNOFF_CONFIG ?= signoff/rosendale_gfp_fast.toml
+SIGNOFF_LIMITS ?= signoff/rosendale_gfp_fast.limits.toml
 FINAL_DEF ?= $(FINAL_DB).def
 
 SYNTH_SOURCES ?= rtl/rosendale_gfp_pkg.sv $(filter-out rtl/rosendale_gfp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -37,7 +41,7 @@ $(RESULTS_DIR)/4_cts_trial.odb: $(RESULTS_DIR)/3_place.odb flow/cts_trial.tcl fl
 	STAGE=4_cts_trial $(call layout,flow/timing.tcl) 2>&1 | tee $(RESULTS_DIR)/4_cts_trial_timing.log
 
 early: $(RESULTS_DIR)/3_place.odb
-	signoff run signoff/rosendale_gfp.toml --early $(RESULTS_DIR)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/3_place.def
 
 check-floorplan: $(RESULTS_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(RESULTS_DIR)/2_floorplan.def \
@@ -51,7 +55,7 @@ equiv: $(RESULTS_DIR)/3_place.odb
 # Function checks: lock, design, bench, mutants and coverage
 .PHONY: function
 function:
-	signoff run signoff/rosendale_gfp.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # Reference model against its known answers
 .PHONY: model-selftest
@@ -181,7 +185,7 @@ SIGNOFF_OUT ?= build/signoff/rosendale_gfp
 .PHONY: power-map
 power-map: $(FINAL_DEF) scripts/power_map.py
 	python3 scripts/power_map.py --instances $(SIGNOFF_OUT)/power/instances.tsv --def $(FINAL_DEF) \
-	    --limits signoff/rosendale_gfp.limits.toml --lef-dir $(PLATFORM_DIR)/lef 2>&1 | tee $(RESULTS_DIR)/power_map.log
+	    --limits $(SIGNOFF_LIMITS) --lef-dir $(PLATFORM_DIR)/lef 2>&1 | tee $(RESULTS_DIR)/power_map.log
 
 # Floorplan check on the final layout, with the monitor path
 .PHONY: check-final-floorplan
@@ -208,6 +212,14 @@ check-shift-select: $(SELECT_DB) scripts/check_shift_select.tcl constraints/shif
 	SELECT_DB=$(SELECT_DB) SELECT_MODE=$(SELECT_MODE) $(call layout_pinned,scripts/check_shift_select.tcl) 2>&1 \
 	    | tee $(RESULTS_DIR)/shift_select_$(SELECT_MODE).log
 
+# Failing setup ends of a saved stage at the slow corner, by unit and cause
+STAGE ?= 4_cts_unrepaired
+.PHONY: failing-paths
+failing-paths: scripts/failing_classes.py
+	STAGE=$(STAGE) $(call layout_pinned,tools/failing_paths.tcl) 2>&1 | tee $(RESULTS_DIR)/$(STAGE)_failing.log
+	python3 scripts/failing_classes.py $(RESULTS_DIR)/$(STAGE)_failing.tsv --label $(STAGE) 2>&1 \
+	    | tee $(RESULTS_DIR)/$(STAGE)_failing_classes.txt
+
 # Cells inserted by hold repair in the final netlist, failing above the release's limit
 HOLD_NETLIST ?= $(FINAL_DB).v
 HOLD_CELL_LIMIT = 4000
@@ -222,7 +234,7 @@ hold-cells: $(HOLD_NETLIST) scripts/hold_cells.py
 signoff: $(FINAL_DB).gds
 	status=0; \
 	$(MAKE) views || status=1; \
-	signoff run signoff/rosendale_gfp.toml -D results=$(RESULTS_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D results=$(RESULTS_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(FINAL_DB).odb || status=1; \
 	$(MAKE) trunk-plan || status=1; \
 	$(MAKE) scan-shift SCAN_DB=$(FINAL_DB).odb SCAN_DIR=build/scan_final || status=1; \

@@ -28,8 +28,8 @@
   "clocks": [
     {
       "port": "clk_line",
-      "period_ns": 0.8037,
-      "target_ns": 0.8037
+      "period_ns": 0.71445,
+      "target_ns": 0.71445
     },
     {
       "port": "clk_fab",

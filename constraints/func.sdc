@@ -10,7 +10,7 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 set_case_analysis 0 [get_ports scan_clk]
 
 # clk_line
-create_clock -name clk_line -period 803.7 [get_ports clk_line]
+create_clock -name clk_line -period 714.45 [get_ports clk_line]
 set_clock_uncertainty -setup 25 [get_clocks clk_line]
 set_clock_uncertainty -hold 10 [get_clocks clk_line]
 
@@ -68,20 +68,20 @@ set_output_delay {*}$management -min 0 $register_outputs
 # Resets
 # Bound each raw reset to its synchronizers' first stages and drop the hold check, since the pin is asynchronous.
 set resets [get_ports {rst_line_n rst_fab_n rst_cfg_n}]
-set_max_delay 800 -ignore_clock_latency -from $resets
+set_max_delay 714 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # Crossings between clk_line and clk_fab
 # Bound the Gray pointers, credits and resets that cross into the other clock, and drop hold, since the clocks are asynchronous.
-set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_line]
+set_max_delay 714 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_line]
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_line]
-set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_line] -to [get_clocks clk_fab]
+set_max_delay 714 -ignore_clock_latency -from [get_clocks clk_line] -to [get_clocks clk_fab]
 set_false_path -hold -from [get_clocks clk_line] -to [get_clocks clk_fab]
 
 # Crossings between clk_cfg and clk_line
 # Bound the four-phase handshake and its held address and data, and drop hold, since the clocks are asynchronous.
-set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_line]
+set_max_delay 714 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_line]
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_line]
-set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_line] -to [get_clocks clk_cfg]
+set_max_delay 714 -ignore_clock_latency -from [get_clocks clk_line] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_line] -to [get_clocks clk_cfg]
 

@@ -56,5 +56,5 @@ set_false_path -hold -from [all_registers -edge_triggered -clock_pins] \
 # Resets
 # Bound each raw reset to its synchronizers' first stages and drop the hold check, since the pin is asynchronous.
 set resets [get_ports {rst_line_n rst_fab_n rst_cfg_n}]
-set_max_delay 800 -ignore_clock_latency -from $resets
+set_max_delay 714 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

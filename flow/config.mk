@@ -6,8 +6,9 @@ export RESULTS_DIR ?= build/flow
 export MACROS = fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
 
 # Cells and layers
-# The kit's sub-unit drives crowd the rows, flops without a scan twin would block the swap, and SLVT is kept for the clock tree.
-export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF* ICG* DHL* DLL* *_ASAP7_75t_SL
+# The kit's sub-unit drives crowd the rows, and flops without a scan twin would block the swap. Setup repair may take
+# SLVT cells onto the late paths that synthesis leaves, within the specification's 25% share.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF* ICG* DHL* DLL*
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7

@@ -1,4 +1,4 @@
-include = "signoff/rosendale_gfp.limits.toml"
+include = "signoff/rosendale_gfp_fast.limits.toml"
 design = "design.json"
 
 # Release 1.2. The flow's results folder, and the views that make views builds from it; make signoff passes its own
