@@ -563,10 +563,16 @@ entry says so and names what will.
      - minor
      - The floorplan check holds each chain's domain to
        ``SCAN_CHAIN_DOMAINS`` and the chains of a domain to within one flop of
-       each other. The crossings stay unchecked (4 links on run power-5, from
-       the stitch step's log).
+       each other. It now holds the crossings too: it traces each scan flop's
+       clock in the DEF through the clock buffers to its regional gate or root
+       mux, counts each chain's links between flops of different trees, and
+       fails when they total more than ``SCAN_TREE_LINKS`` (4, one per
+       boundary between clk_line's five trees) or a flop's tree is unknown.
      - * the floorplan check on runs power-1 (fails) and power-5 (passes);
-         the crossings: open
+         the crossings: the floorplan check on run fast-1's placed, tree and
+         final DEF (4 links, passes), on a copy with two flops of the dist
+         and encap trees swapped between chains (8 links, fails), and on
+         run fast-3
    * - DR-46
      - DR-42's fix said the chains keep their ends, but nine of the ten chain
        ends move with the serpentine, and the specification still described

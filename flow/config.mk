@@ -45,6 +45,8 @@ export SCAN_DOMAINS = clk_line clk_fab clk_cfg
 # in turn.
 export SCAN_CHAIN_DOMAINS = clk_fab clk_line clk_line clk_line clk_line clk_line clk_line clk_line clk_line clk_cfg
 export SCAN_OUT_GATE = AND2x2_ASAP7_75t_R
+# Most scan links between regional clock trees, one at each boundary between a domain's trees
+export SCAN_TREE_LINKS = 4
 
 # Placement
 export PLACE_DENSITY = 0.60

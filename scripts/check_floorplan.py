@@ -588,6 +588,51 @@ class Netlist:
         memo[net] = found
         return found
 
+    def clock_tree(self, net, memo):
+        """The regional tree of a clock net and, when it cannot be told, why not.
+
+        The walk goes from the net up through clock buffers and inverters, those of the tree once the clock tree is
+        built, to the first other cell: a clock gate, whose tree it names, or a root mux, one of whose inputs comes
+        from a functional clock port, which names the domain's ungated tree. A functional clock port reached directly
+        names the tree too. Anything else leaves the tree unknown.
+        """
+        walked, seen, tree = [], set(), None
+        while tree is None:
+            if net in memo:
+                tree = memo[net]
+                break
+            if not net:
+                tree = (None, "no clock net")
+                break
+            if net in seen:
+                tree = (None, f"a loop of repeaters through {net}")
+                break
+            seen.add(net)
+            walked.append(net)
+            driver = self.driver(net)
+            if driver is None:
+                clocks = [port for port in self.ports(net) if port in FUNCTIONAL_CLOCKS]
+                tree = (clocks[0], None) if clocks else (None, f"net {net} has no driver and no functional clock port")
+                break
+            inst = driver[0]
+            master = self.master(inst)
+            if self.is_repeater(inst):
+                net = self.net_of.get((inst, "A"))
+                if net is None:
+                    tree = (None, f"the clock buffer {inst} ({master}) has no input net")
+                continue
+            inputs = [self.net_of.get((inst, pin)) for pin, way in self.directions.get(master, {}).items() if way == "INPUT"]
+            if master.startswith("ICG") and driver[1] == "GCLK":
+                tree = (inst, None)
+            elif not master.startswith(("SDF", "DFF", "DHL", "DLL", "ICG", "fake")) \
+                    and any(source and self.source_through_buffers(source) in FUNCTIONAL_CLOCKS for source in inputs):
+                tree = (inst, None)
+            else:
+                tree = (None, f"net {net} is driven by {inst} ({master}), neither a clock gate nor a root mux")
+        for net in walked:
+            memo[net] = tree
+        return tree
+
     def through_buffers(self, net):
         """Loads of a net, looking through the buffers and inverters that repair added."""
         found, front = [], [net]
@@ -825,6 +870,7 @@ def check_chains(report, config, design, netlist, stage):
     report.check(len(planned) == count, f"{stage}: SCAN_CHAIN_DOMAINS names {len(planned)} chains, planned {count}")
     lengths = {}
     stitched = set()
+    chains = []
     for index in range(count):
         name = f"scan_in[{index}]"
         net = netlist.port_net.get(name)
@@ -863,6 +909,7 @@ def check_chains(report, config, design, netlist, stage):
             if data and (netlist.ports(data) or (driver and driver[0] in domain and domain[driver[0]] != domain[last])):
                 problems.append(f"it ends on the synchronizer first stage {last}")
         stitched.update(chain)
+        chains.append(chain)
         report.check(chain and not problems,
                      f"{stage}: chain {index}: {len(chain)} flops on {'/'.join(sorted(str(d) for d in domains)) or 'none'}"
                      + (": " + "; ".join(problems) if problems else ""))
@@ -879,6 +926,41 @@ def check_chains(report, config, design, netlist, stage):
     fanout = len(netlist.loads(root)) if root else 0
     report.check(root is not None and fanout <= int(config.get("SCAN_ENABLE_FANOUT", "64")),
                  f"{stage}: scan_en is buffered ({fanout} loads on the port net)")
+    return chains
+
+
+def check_tree_links(report, config, netlist, chains, stage):
+    """Count the links of each chain that join flops on different regional clock trees, and hold the total."""
+    memo = {}
+    tree, unknown = {}, []
+    for flop in sorted({flop for chain in chains for flop in chain}):
+        found, why = netlist.clock_tree(netlist.net_of.get((flop, "CLK")), memo)
+        tree[flop] = found
+        if found is None:
+            unknown.append(f"{flop}: {why}")
+    report.check(not unknown, f"{stage}: every chained flop's clock traced through clock buffers and inverters to its "
+                              f"regional gate or root ({len(set(tree.values()) - {None})} trees: "
+                              f"{', '.join(sorted(set(tree.values()) - {None}))})"
+                 + (f"; {len(unknown)} not, such as {'; '.join(unknown[:3])}" if unknown else ""))
+    total = 0
+    for index, chain in enumerate(chains):
+        order = [found for found in (tree[flop] for flop in chain) if found is not None][:1]
+        links = 0
+        for before, after in zip(chain, chain[1:]):
+            if None not in (tree[before], tree[after]) and tree[before] != tree[after]:
+                links += 1
+                order.append(tree[after])
+        total += links
+        trees = len(set(order))
+        report.note(f"{stage}: chain {index}: {trees} regional tree{'s' * (trees != 1)}, {links} link{'s' * (links != 1)} between them"
+                    + (f" ({' > '.join(str(t) for t in order)})" if order else ""))
+    limit = config.get("SCAN_TREE_LINKS")
+    if limit is None:
+        report.check(False, f"{stage}: {total} scan links cross between regional trees; SCAN_TREE_LINKS is not set")
+        return
+    report.check(not unknown and total <= int(limit),
+                 f"{stage}: {total} scan links cross between regional trees, at most {limit} (SCAN_TREE_LINKS)"
+                 + (f", leaving out the links of {len(unknown)} flops whose tree is unknown" if unknown else ""))
 
 
 def derive_path(report, settings, design, keepout, rules):
@@ -1099,7 +1181,8 @@ def main():
     check_macros(report, placed, netlist, sizes, core, keepout, "placed")
     check_pins(report, placed, "placed")
     check_layers(report, config, placed, "placed")
-    check_chains(report, config, placed, netlist, "placed")
+    chains = check_chains(report, config, placed, netlist, "placed")
+    check_tree_links(report, config, netlist, chains, "placed")
     if watch:
         check_path(report, settings, config, placed, floorplan, sizes, rules, keepout, opening, watch)
 

@@ -445,6 +445,9 @@ every macro's orientation and edge, every signal pin's edge and layer, the
 clock pins at mid-edge, the supply pins on M8 and M9, the routing layers, and
 the chains (one domain each, every scan flop on a chain, no chain ending on a
 synchronizer's first stage, outputs gated and enables from ``scan_en``).
+It traces each scan flop's clock through the clock buffers to its regional
+gate or root mux and fails when the chains' links between flops of different
+trees number more than ``SCAN_TREE_LINKS`` (4), or a flop's tree is unknown.
 ``make signoff`` runs the same check on the final layout. On the floorplan of
 run pd-final-6 it fails (48.9% utilization, the FIFOs apart from the
 keep-out).
