@@ -247,8 +247,9 @@ signoff: $(FINAL_DB).gds
 	$(MAKE) check-shift-select || status=1; \
 	exit $$status
 
-# Hand-off views of the final layout: GDS, abstract, netlists, and SPEF, constraints and timing model at each corner.
-# Each corner runs in a session of its own, since a fast view written beside the slow corner takes its delays. The
+# Hand-off views of the final layout: GDS, abstract, netlists, and SPEF, constraints and timing models at each corner.
+# Each corner runs in a session of its own, since a fast view written beside the slow corner takes its delays, and
+# each mode's timing model too: func in $(DESIGN_NAME)_<P>.lib, scan shift in $(DESIGN_NAME)_shift_<P>.lib. The
 # corners' run-time macro views go to the views' logs, away from the flow's results.
 VIEWS_SOURCE ?= $(RESULTS_DIR)
 VIEWS_STAGE ?= 6_final
@@ -275,7 +276,15 @@ views: $(VIEW_SCRIPTS)
 	    if sed -n '/^sdc check: reading/,/^sdc check: read /p' $(VIEWS_DIR)/logs/check_sdc_$$process.log | grep WARNING; then \
 	        echo "views: the stand-alone constraints at $$process raise warnings"; exit 1; \
 	    fi; \
-	    $(call layout_pinned,flow/timing_model.tcl) 2>&1 | tee $(VIEWS_DIR)/logs/timing_model_$$process.log || exit 1; \
+	    VIEWS_MODE=func $(call layout_pinned,flow/timing_model.tcl) 2>&1 | tee $(VIEWS_DIR)/logs/timing_model_$$process.log \
+	        || exit 1; \
+	    VIEWS_MODE=shift $(call layout_pinned,flow/timing_model.tcl) 2>&1 \
+	        | tee $(VIEWS_DIR)/logs/timing_model_shift_$$process.log || exit 1; \
+	done
+	for corner in $(VIEW_CORNERS); do \
+	    for view in $(DESIGN_NAME)_$${corner#*:}.lib $(DESIGN_NAME)_shift_$${corner#*:}.lib; do \
+	        test -s $(VIEWS_DIR)/$$view || { echo "views: $(VIEWS_DIR)/$$view is missing"; exit 1; }; \
+	    done; \
 	done
 	@echo "views: wrote" $(VIEWS_DIR)/*.*
 

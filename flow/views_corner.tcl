@@ -120,14 +120,23 @@ foreach mode {func shift} label {functional "scan shift"} scene [list $corner sh
     lappend written $sdc
 
     # Drop the port drivers for the timing model
-    # The model would count the clock port's driver into every arc of the block, so its constraints have none.
-    if {$mode eq "func"} {
-        set model $views/logs/${design}_model_$process.sdc
-        set file [open $model w]
-        puts $file [join [lsearch -all -inline -not -regexp $text {^\s*set_driving_cell\s}] "\n"]
-        close $file
-        lappend written $model
+    # The model would count the clock port's driver into every arc of the block, so its constraints have none. A file
+    # that kept a driver or lost its clocks would give a model that times something else, so either stops the run.
+    set prefix [expr {$mode eq "func" ? $design : "${design}_$mode"}]
+    set model_text [lsearch -all -inline -not -regexp $text {^\s*set_driving_cell\s}]
+    set commands [lsearch -all -inline -not -regexp $model_text {^\s*#}]
+    set driver [lsearch -inline -regexp $commands {\m(set_driving_cell|set_drive)\M}]
+    if {$driver ne ""} {
+        error "views: $mode.sdc: a port driver is left in the model constraints: $driver"
     }
+    if {[lsearch -regexp $commands {^\s*create_clock\s}] < 0} {
+        error "views: $mode.sdc: the model constraints create no clock"
+    }
+    set model $views/logs/${prefix}_model_$process.sdc
+    set file [open $model w]
+    puts $file [join $model_text "\n"]
+    close $file
+    lappend written $model
 }
 set_mode func
 

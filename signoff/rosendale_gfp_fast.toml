@@ -1,7 +1,7 @@
 include = "signoff/rosendale_gfp_fast.limits.toml"
 design = "design.json"
 
-# Release 1.2. The flow's results folder, and the views that make views builds from it; make signoff passes its own
+# Release 1.3, the faster grade. The flow's results folder, and the views that make views builds from it; make signoff passes its own
 [vars]
 results = "build/flow"
 views = "$results/views"
@@ -11,14 +11,15 @@ synth = "$results/synth.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
 
-# Release 1.2's targets for the hold repair's recovery, against release 1.1's 15,599 um2 and 189.0 mW
+# Release 1.3's targets, so that the faster clock comes from closure: release 1.2's 14,958 um2 with 4% more, and its
+# 188.42 mW scaled by 9/8 with the line clock with 2% more
 [[goal]]
 figure = "cell_area_um2"
-max = 15200
+max = 15600
 
 [[goal]]
 figure = "power_mw"
-max = 188.95
+max = 216
 
 [[macro]]
 name = "fakeram_256x128"
@@ -124,3 +125,15 @@ built = "$views/rosendale_gfp_TT.lib"
 [[rebuilt]]
 committed = "views/rosendale_gfp_FF.lib"
 built = "$views/rosendale_gfp_FF.lib"
+
+[[rebuilt]]
+committed = "views/rosendale_gfp_shift_SS.lib"
+built = "$views/rosendale_gfp_shift_SS.lib"
+
+[[rebuilt]]
+committed = "views/rosendale_gfp_shift_TT.lib"
+built = "$views/rosendale_gfp_shift_TT.lib"
+
+[[rebuilt]]
+committed = "views/rosendale_gfp_shift_FF.lib"
+built = "$views/rosendale_gfp_shift_FF.lib"
