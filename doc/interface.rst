@@ -10,6 +10,10 @@ and registers, fully enough to build a testbench and a reference model from it.
 Where two requests can meet on one address or resource, it gives the outcome, or
 states that the order is free.
 
+The block comes in two speed grades that differ only in the frequency of clk_line:
+the standard grade at 1244.16 MHz (release 1.2) and the faster grade at 1399.68 MHz
+(release 1.3). Where a figure depends on the grade, both are given.
+
 Numbers that are parameters of the design:
 
 .. list-table::
@@ -63,12 +67,12 @@ Clocks, resets and test
      - 1
      -
      -
-     - line clock, 1244.16 MHz
+     - line clock, 1399.68 MHz (faster grade; 1244.16 MHz in the standard grade)
    * - rst_line_n
      - in
      - 1
      - async
-     - 0.8
+     - 0.714
      - line reset, active low, at least 16 clk_line cycles
    * - clk_fab
      - in
@@ -80,7 +84,7 @@ Clocks, resets and test
      - in
      - 1
      - async
-     - 0.8
+     - 0.714
      - fabric reset, active low, at least 16 clk_fab cycles
    * - clk_cfg
      - in
@@ -92,7 +96,7 @@ Clocks, resets and test
      - in
      - 1
      - async
-     - 0.8
+     - 0.714
      - management reset, active low, at least 8 clk_cfg cycles
    * - scan_clk
      - in
@@ -402,8 +406,9 @@ once. A test should compare sums per client.
 
 In an otherwise idle block, credits come back within a fixed time. Take a frame of
 one beat (1 to 16 bytes) whose client's VCG owns every timeslot. The event that
-completes the return of its word credit and its descriptor credit is sampled 22 to
-24 clk_fab cycles after the clk_fab edge that takes the beat on s_axis. Under load,
+completes the return of its word credit and its descriptor credit is sampled 20 to
+23 clk_fab cycles after the clk_fab edge that takes the beat on s_axis in the faster
+grade, and 22 to 24 in the standard grade. Under load,
 events also wait for other clients' events and for the VCG's share of the line, and
 no bound is given.
 
@@ -411,8 +416,9 @@ Line rate with 1,536-byte frames from one client alone on the whole line needs t
 credit loop to close in time. Let d_pb be the packet buffer's time from the clk_fab
 edge that launches fab_credit_valid to the clk_fab edge on which the block takes the
 beat that the credit allows. Line rate (8.00 bytes of client GFP frames per clk_line
-cycle) holds for d_pb up to 20 clk_fab cycles (25.6 ns) and is lost from 21 cycles
-on. The design specification derives the loop in section Credit loop.
+cycle) holds for d_pb up to 17 clk_fab cycles (21.8 ns) in the faster grade and is
+lost from 18 cycles on. In the standard grade it holds up to 20 clk_fab cycles
+(25.6 ns). The design specification derives the loop in section Credit loop.
 
 .. list-table::
    :header-rows: 1
@@ -421,10 +427,18 @@ on. The design specification derives the loop in section Credit loop.
    * - Figure
      - Min
      - Max
-   * - credit return of a one-beat frame, idle block, clk_fab cycles
+   * - credit return of a one-beat frame, idle block, clk_fab cycles, faster grade
+     - 20
+     - 23
+   * - credit return of a one-beat frame, idle block, clk_fab cycles, standard grade
      - 22
      - 24
-   * - d_pb for line rate, one client with 1,536-byte frames, clk_fab cycles
+   * - d_pb for line rate, one client with 1,536-byte frames, clk_fab cycles, faster
+       grade
+     -
+     - 17
+   * - d_pb for line rate, one client with 1,536-byte frames, clk_fab cycles,
+       standard grade
      -
      - 20
 

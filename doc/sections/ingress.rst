@@ -233,7 +233,7 @@ All ports are on ``gclk_ingress`` unless noted.
 Clock crossings
 ---------------
 
-Each crossing has a set_max_delay of 0.8 ns.
+Each crossing has a set_max_delay of 0.714 ns.
 
 .. list-table::
    :header-rows: 1
@@ -424,6 +424,16 @@ line and 1,536-byte frames, line rate holds while the packet buffer answers
 within d_pb = 20 clk_fab cycles (25.6 ns, 31.8 clk_line cycles) and is lost
 from 21 cycles on (test=one_vcg), so T_pick is about 9 clk_line cycles. The
 interface specification gives 20 cycles as the packet buffer's bound.
+
+The figures above are the standard grade's. In the faster grade the loop still
+has 64 clk_line cycles, but the crossings keep their time in clk_fab cycles
+and take more of them, so the packet buffer's share shrinks. Line rate holds
+while d_pb is at most 17 clk_fab cycles (21.8 ns, 30.4 clk_line cycles) and is
+lost from 18 on (7.960 bytes a cycle at 18 and 7.784 at 20, test=one_vcg at
+714.45 ps with ``+d_pb``). 65-byte frames from one client whose credits are
+used 18 clk_fab cycles late, which the standard grade carries at line rate,
+give 7.495 bytes a cycle. The testbench holds both cases to the standard
+grade's figures, so test=one_vcg fails in the faster grade (``tb/pending``).
 
 If the packet buffer answers within one clk_fab cycle, line rate holds up to
 about 1,840 - 8 T_pick bytes (1,744 bytes for T_pick = 12). Frames of 1,024
