@@ -85,7 +85,7 @@ routed-picture: $(PICTURE_DEF) flow/picture.tcl
 # Picture of the keep-out and the monitor path for the integration guide
 .PHONY: path-picture
 path-picture: $(FINAL_DB).def flow/picture.tcl
-	DEF=$(FINAL_DB).def RESOLUTION=0.04 AREA="10 130 70 223.83" PICTURE=$(RESULTS_DIR)/path.png QT_QPA_PLATFORM=offscreen \
+	DEF=$(FINAL_DB).def RESOLUTION=0.04 AREA="10 130 70 223.29" PICTURE=$(RESULTS_DIR)/path.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/picture.tcl > $(RESULTS_DIR)/path_picture.log 2>&1
 	convert $(RESULTS_DIR)/path.png -resize 480x -colors 64 doc/images/monitor_path.png
 
