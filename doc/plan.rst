@@ -10,7 +10,10 @@ client frames from the packet buffer, wraps each in a GFP-F frame with a linear
 extension header, and spreads the GFP byte stream of each virtual concatenation
 group (VCG) over that group's STS-1 timeslots as the SONET mapper asks for data.
 The slice serves 32 clients and NUM_VCG VCGs over 1,536 timeslots, and carries 8
-bytes in each clk_line cycle (79.6 Gb/s at 1244.16 MHz) for any mix of VCG sizes.
+bytes in each clk_line cycle (89.6 Gb/s at 1399.68 MHz) for any mix of VCG sizes.
+The block comes in two speed grades with the same RTL: the faster grade runs
+clk_line at 1399.68 MHz (release 1.3, which this tree builds), and the standard
+grade at 1244.16 MHz (release 1.2).
 Four such slices tile the transmit side of the mapper, which is why the outline is
 a 1.5:1 rectangle.
 
@@ -205,8 +208,8 @@ Clocks and modes
      - Uncertainty, setup and hold (ps)
      - Source and entry
    * - clk_line
-     - 1244.16 MHz
-     - 803.7
+     - 1399.68 MHz (1244.16 MHz in the standard grade)
+     - 714.45 (803.7)
      - 25 and 10
      - line clock unit, east edge at mid-height
    * - clk_fab
@@ -227,7 +230,8 @@ Clocks and modes
 
 The three functional clocks are asynchronous to each other. Each crossing goes
 through a two-flop synchronizer, single bits and Gray-coded pointers only, and is
-bounded by a maximum delay of 0.8 ns with clock latency ignored. Data words that
+bounded by a maximum delay of 0.714 ns with clock latency ignored (0.8 ns in the
+standard grade). Data words that
 cross (the register request fields, the credit event slots and the FIFO contents)
 are held stable by their protocol until the synchronized control arrives. The
 ingress section lists its crossings.
@@ -329,8 +333,8 @@ Queue writes
 ------------
 
 The packet buffer delivers at most one 16-byte beat per clk_fab cycle, and each beat
-takes one ring word. That is 781.25/1244.16 = 0.63 writes per clk_line cycle at the
-most. Since word k of a ring is in bank k mod 16, a read and a write seldom meet in
+takes one ring word. That is 781.25/1399.68 = 0.56 writes per clk_line cycle at the
+most (0.63 in the standard grade). Since word k of a ring is in bank k mod 16, a read and a write seldom meet in
 one bank. When they do, the read wins and the write waits in the queue's write
 buffer and then in the ingress FIFO. If the FIFO fills, s_axis_tready drops.
 
@@ -358,7 +362,10 @@ the loop from a free, through the credit event and the packet buffer, to the new
 beat in the queue, and on to the pick of the new frame. Section Credit loop derives
 the ingress's share of this loop, and the interface specification, section Credits,
 gives what is left to the packet buffer (d_pb) together with the block's pick time
-(T_pick).
+(T_pick). The figures below are the standard grade's. In the faster grade the
+crossings, whose time is set by clk_fab, take more of the 64 cycles, and line rate
+with 1,536-byte frames from one client alone holds for d_pb up to 17 clk_fab
+cycles instead of 20.
 
 Frame lengths
 -------------

@@ -33,49 +33,54 @@ rows, and the real start is a little above 53%.
 
 The die must also stay within 75,000 um2, the slice's share of the four-slice
 tiling. Where 53% would need a larger die, the script shrinks the core to the
-largest at 1.5:1 that fits, and the start rises above 53%. That is the case
-for the current netlist, whose changes after the freeze added 3.8% of cells.
-At 53% it would need a die of 75,349 um2. The table gives the floorplan of
-release 1.2's layout (run power-5), whose outline is that of releases 1.0 and
-1.1.
+largest at 1.5:1 that fits, and the start rises above 53%. Release 1.3 is
+synthesized at high effort, and its netlist fits at 53%. The table gives the
+floorplan of release 1.3's layout (run fast-3).
 
-=======================================  ======================
+=======================================  ======================================
 Figure                                   Value
-=======================================  ======================
-Standard cells after synthesis           87,726 (12,440 um2)
+=======================================  ======================================
+Standard cells after synthesis           83,182 (11,994 um2)
 Growth of 18,046 flops into scan flops   1,316 um2
-Taps and end caps, estimated             192 um2
+Taps and end caps, estimated             191 um2
 Macro area (23 macros)                   25,351 um2
-Die at 53%                               75,349 um2, over the limit
-Core, width by height                    332.478 x 221.670 um
-Die, with 1.08 um margin                 334.638 x 223.830 um (74,902 um2)
-Utilization at the floorplan, measured   53.5%
-=======================================  ======================
+Core at 53%, width by height             331.506 x 221.130 um
+Die, with 1.08 um margin                 333.666 x 223.290 um (74,504 um2)
+Utilization at the floorplan, measured   53.2%
+=======================================  ======================================
 
-On the frozen netlist (84,777 cells, run fp-1) 53% fitted, with a die of
-333.774 x 223.020 um (74,438 um2) and a measured start of 53.2%. Timing and
-hold repair add cells after the floorplan, so the utilization rises to 55%
-after routing in run power-5 (design area 40,642 um2).
+Timing and hold repair add cells after the floorplan, so the utilization rises
+to 55% after routing in run fast-3 (design area 40,193 um2).
+
+Release 1.2's netlist, whose changes after the freeze added 3.8% of cells,
+would have needed a die of 75,349 um2 at 53%. Its die was therefore shrunk to
+334.638 x 223.830 um (74,902 um2, core 332.478 x 221.670 um), the outline of
+releases 1.0 and 1.1, and it started at 53.5%. On the frozen netlist
+(84,777 cells, run fp-1) 53% fitted, with a die of 333.774 x 223.020 um
+(74,438 um2) and a measured start of 53.2%.
 
 Regions
 -------
 
-The places are those of run power-5, release 1.2's layout, and move with the
-outline. Releases 1.0 and 1.1 had the macros at the same places.
+The places are those of release 1.3's layout (run fast-3), and they move with
+the outline. Its die is 0.972 um narrower and 0.540 um shorter than that of
+releases 1.0 to 1.2, so the keep-out and the monitor path lie 0.540 um further
+south than in release 1.2, and the calendar banks about 1 um further west.
+Releases 1.0 and 1.1 had the macros at release 1.2's places.
 
 ==========================  ==================================  =======================================================
 Region                      Place (um)                          Contents
 ==========================  ==================================  =======================================================
-Ingress corner              x 13.1 to 55.8, y 108.6 to 172.0    three ingress FIFOs west (R0), east (MY) and south (MY)
+Ingress corner              x 13.1 to 55.8, y 108.0 to 171.5    three ingress FIFOs west (R0), east (MY) and south (MY)
                                                                 of the keep-out, fabric logic west and south of them
-Keep-out                    x 21.9 to 46.9, y 142.7 to 167.7    process and thermal monitor, no cells, rows or M1 to M4
+Keep-out                    x 21.9 to 46.9, y 142.1 to 167.1    process and thermal monitor, no cells, rows or M1 to M4
 South bank row              x 65.8 to 259.5, y 1.1 to 85.1      banks 0 to 7 in four facing pairs (MY, R0)
-North bank row              x 65.8 to 259.5, y 138.7 to top     banks 8 to 15 in four facing pairs (R180, MX)
+North bank row              x 65.8 to 259.5, y 138.2 to top     banks 8 to 15 in four facing pairs (R180, MX)
 Pair channels               12 um inside each pair              bank address, write and read registers, hold buffers
-Central channel             y 85.1 to 138.7                     write and read buses, scheduler, clock trunk
+Central channel             y 85.1 to 138.2                     write and read buses, scheduler, clock trunk
 Descriptor column           x 264.5 to 272.9                    descriptor table (R0) at mid-height, VCG FIFO memory
                                                                 (MY) 40 um below it
-East edge                   x 316.8 to 333.6                    calendar banks, R0 below and MX above the middle
+East edge                   x 315.9 to 332.6                    calendar banks, R0 below and MX above the middle
 ==========================  ==================================  =======================================================
 
 Every macro has its pins on M4 along its left edge, with the clock pin at the
@@ -204,9 +209,10 @@ plain spacing of 0.024 um only the inner 14 tracks could be used. The path
 holds the eight wires with a free track between each two (15 tracks), with
 one to spare. The chip's M5 tracks must fall on the block's, which they do
 when the block's origin lies on the chip's M5 track grid. The die's width
-(334.638 um) is no whole number of M5 pitches, so a slice that abuts another
-is not on the same grid by itself. On a track grid offset by 0.030 um, 15 of
-the path's tracks can be used (design review DR-32).
+(333.666 um) is 0.018 um more than a whole number of M5 pitches, so a slice
+that abuts another is not on the same grid by itself. On a track grid offset
+by part of a pitch, 15 of the path's tracks can be used. Design review DR-32
+found this for the 0.030 um offset of release 1.2's die.
 
 The floorplan stage then places a routing blockage on M5 over the path.
 Placement, the clock tree and routing all respect it, so no wire of the block
@@ -217,19 +223,20 @@ floorplan check.
 ==================================  ============================================  ==========
 Path in the final layout            Place (um, from the die's south-west corner)  Run
 ==================================  ============================================  ==========
-Gap between the strap pairs         x 34.032 to 39.120                            power-5
-Tracks                              x 36.204 to 36.924, 16 at 0.048 um            power-5
-Opening on M5                       x 36.120 to 37.008, y 162.670 to 223.830      power-5
-Distance to the straps              2.088 um west, 2.112 um east                  power-5
-Nearest north pin                   ``clk_cfg``, 184.7 um east                    power-5
+Gap between the strap pairs         x 34.032 to 39.120                            fast-3
+Tracks                              x 36.204 to 36.924, 16 at 0.048 um            fast-3
+Opening on M5                       x 36.120 to 37.008, y 162.130 to 223.290      fast-3
+Distance to the straps              2.088 um west, 2.112 um east                  fast-3
+Nearest north pin                   ``clk_cfg``, 141.7 um east                    fast-3
 ==================================  ============================================  ==========
 
 Release 1.1 added the path by a metal-only ECO on release 1.0's routed
-layout, and release 1.2 builds it in the floorplan at the same place. The
-figures above are those of release 1.2's layout (run power-5), whose floorplan
-log reports the gap, tracks, opening and nearest pin. The ECO of release 1.1
-(run eco-path-2) put the path at the same place. The north pins (``cfg_*``,
-``clk_cfg``, ``rst_cfg_n``) lie east of x = 221 um.
+layout (run eco-path-2), and release 1.2 built it in the floorplan at the same
+place. The figures above are those of release 1.3's layout (run fast-3). Its
+floorplan log reports the gap, tracks, opening and nearest pin, and its final
+floorplan check the distances to the straps. In release 1.2 the opening ran
+from y 162.670 to the north edge at 223.830. The north pins (``cfg_*``,
+``clk_cfg``, ``rst_cfg_n``) lie east of x = 178 um.
 
 The monitor takes VDD and VSS from the block's M5 straps over the keep-out.
 Five pairs cross it, 0.12 um wide at a 5.4 um pitch, VSS to the west of VDD in
@@ -322,7 +329,8 @@ Chains   Domain    Flops           scan_in
 1        clk_cfg   92              9
 =======  ========  ==============  ===========
 
-The chain lengths are those of run power-5.
+The chain lengths are those of release 1.3's layout (run fast-3), and release
+1.2's were the same.
 
 Each chain output passes an AND gate with ``scan_en``, so that ``scan_out``
 stays low outside shift, as the RTL's tie does. ``scan_en`` gets a buffer tree
@@ -382,19 +390,19 @@ find every cell that it places by query, so the script follows the netlist.
 
 clk_line enters at the middle of the east edge, passes its root mux, and runs
 west along the central channel at mid-height. A BUFx16f stands beside the
-root mux and a second one at x 199 um. The four regional gates and the
+root mux and a second one at x 188 um. The four regional gates and the
 ungated tree's root hang on those two nets. Each gate is placed as far west as
 it can go without lengthening any path from the root to its region's sinks,
-which puts it at the east end of its region's registers (run power-5):
+which puts it at the east end of its region's registers (run fast-3):
 
 ==========  ==========  ==============  =============================
 Region      Gate at x   Clock pins      Delay buffers before the gate
 ==========  ==========  ==============  =============================
-ungated     290 um      578             2
-dist        286 um      5,657           3
-encap       199 um      2,745           2
-ingress     174 um      2,155           0
-queue       169 um      5,708           0
+dist        294 um      5,657           3
+ungated     275 um      578             3
+encap       188 um      2,745           1
+queue       158 um      5,708           0
+ingress     152 um      2,155           1
 ==========  ==========  ==============  =============================
 
 The gates and root muxes are SLVT (ICGx4, AO22x2), and so are the trunk and
@@ -406,31 +414,32 @@ clocked by the ungated tree at the leaf latency, as the plan requires.
 Each macro clock pin is taken off its net before the tree is built and is
 hung on its own region's register tree afterwards, with a BUFx16f of its own
 beside the pin. Where no register leaf lies near a macro, that buffer is fed
-by a branch one or two levels up the tree. In run power-5 these are the write
-clocks of the east ingress FIFO and of the VCG FIFO memory.
+by a branch higher up the tree. In run fast-3 these are the read clock of the
+west ingress FIFO and the write clocks of the east ingress FIFO and of the VCG
+FIFO memory, each fed one level up.
 
 Insertion and skew include every register and macro clock pin. Skew is the
 latest late arrival less the earliest early arrival, so it carries the 5%
 derates. ``make clock-report CLOCK_DB=build/flow/6_final.odb`` reports them and
-fails over 350 ps or 80 ps. The figures below are those of run power-5,
-release 1.2's layout.
+fails over 350 ps or 80 ps. The figures below are those of release 1.3's
+layout (run fast-3), as its trunk plan reads them.
 
 ==================  ==================  ==========  ==========
 Clock and corner    Insertion (ps)      Skew (ps)   Limit
 ==================  ==================  ==========  ==========
-clk_line, SS        234.9 to 298.2      63.3        350, 80
-clk_line, FF        159.8 to 201.3      41.4        350, 80
-clk_fab, SS         108.6 to 139.9      31.3        350, 80
-clk_fab, FF         69.1 to 90.7        21.5        350, 80
+clk_line, SS        233.5 to 293.3      59.8        350, 80
+clk_line, FF        156.7 to 203.3      46.5        350, 80
+clk_fab, SS         111.3 to 142.0      30.7        350, 80
+clk_fab, FF         70.8 to 90.8        20.0        350, 80
 ==================  ==================  ==========  ==========
 
-At SS the latest clk_line pin is the read clock of the west ingress FIFO
-(298.2 ps) and the earliest one of the distributor's input registers on the
-ungated tree (234.9 ps), so the skew margin is 16.7 ps. At FF the latest pin
-is a write data register of the queue (201.3 ps). Each region's insertion, its
-gate and the gate's enable slack are given in section Trunk plan from the
-routed layout. The gates cover 96.6% of the clk_line flops (run signoff-10).
-The slowest edge inside the trees is 68.8 ps at SS.
+At SS the latest clk_line pin is the clock of queue bank 0 (293.3 ps) and the
+earliest one of the encapsulator's registers (233.5 ps), so the skew margin is
+20.2 ps. At FF the latest pin is again bank 0's clock (203.3 ps). Each
+region's insertion, its gate and the gate's enable slack are given in section
+Trunk plan from the routed layout. The gates cover 96.6% of the clk_line flops
+(run signoff-10). The slowest edge inside the trees was 68.8 ps at SS in
+release 1.2's layout (run power-5). It has not been read on run fast-3.
 
 Checks
 ------
