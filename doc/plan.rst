@@ -444,8 +444,8 @@ Trunk plan from the routed layout
 
 The trunk plan below is generated from the routed layout with its extracted
 parasitics by ``make trunk-plan``, which ``make signoff`` runs and which fails
-where a figure misses its limit. The figures are those of run power-5, release
-1.2's layout, as the sign-off run signoff-10 read them. Its trunk plan passes
+where a figure misses its limit. The figures are those of run fast-3, release
+1.3's layout, as the record run signoff-12 read them. Its trunk plan passes
 at SS and FF.
 
 .. include:: generated/trunk_plan.rst
@@ -453,14 +453,15 @@ at SS and FF.
 The trunk is shorter than budgeted above. It runs about 160 um on M6 from the
 root mux to the gates. The queue, ingress and encapsulator gates stand near
 the middle of the central channel, and the dist gate east of the descriptor
-column. The dist and encapsulator gates are held back by three and two delay
-buffers instead of wire, and the ungated root by two. The regional trees then
+column. In run fast-3 the dist gate and the ungated root are held back by
+three delay buffers each instead of wire, and the encapsulator and ingress
+gates by one (section Clock tree). The regional trees then
 reach the far sinks, the ingress FIFOs' read clocks in the north-west (about
 380 um of route from the clk_line pin in run pd-final-7, release 1.0's
 layout). Section Clock tree names the latest pins. In shift the same trees
 hang below scan_clk's own path to the root muxes, so the insertion is higher
 and the skew, taken without removing the common path's derates, reaches
-83.0 ps at SS. The 80 ps limit is judged in func, where the trees carry the
+80.0 ps at SS. The 80 ps limit is judged in func, where the trees carry the
 line and fabric clocks.
 
 Gate-enable budget
@@ -613,10 +614,21 @@ Monitor connections), and its sign-off runs, signoff-5 with the record and
 signoff-6 with the release bars, judge the ECO's layout with its own
 configuration, which also holds it to release 1.0's netlist, placement, clock
 tree, pins and outline. Release 1.2's layout (run power-5) is judged by the
-record run signoff-10 and the release run signoff-11, both with
-``signoff/rosendale_gfp.toml``, and both pass: every check of the sign-off
-command that applies, with the goals of at most 15,200 um2 of cells and
-188.95 mW on the workload, and every project script, with the count of at most
-4,000 hold cells. Release 1.2's first layout (run hold-14) missed the
+record run signoff-10 and the release run signoff-11, both with the standard
+grade's configuration of their commit, and both pass: every check of the
+sign-off command that applies, with the goals of at most 15,200 um2 of cells
+and 188.95 mW on the workload, and every project script, with the count of at
+most 4,000 hold cells. Release 1.2's first layout (run hold-14) missed the
 hold-cell count with 4,080 and the power goal with 188.96 mW in run
-signoff-8. Every run is recorded in ``runs/``.
+signoff-8.
+
+Release 1.3, the faster grade, is judged with ``signoff/rosendale_gfp_fast.toml``,
+which includes the faster grade's locked limits and sets the goals of at most
+15,600 um2 of cells and 216 mW on the workload. Its record run signoff-12 on
+run fast-3's layout passes every check of timing, layout, logic, power and the
+goals, and every project script, but the bench fails test=one_vcg and
+test=flush at the faster clock, and coverage and mutants cannot run on a bench
+with a failing run. These items are open in ``tb/pending``, so release 1.3 is
+not signed off. Section Credit budget and the interface specification,
+section Credits, give the faster grade's credit figures. Every run is
+recorded in ``runs/``.

@@ -145,14 +145,16 @@ the limits, so the map is an estimate. Most of the cluster's power is the
 three FIFOs' own, so the result holds while their power stays in proportion
 to the VCG FIFO memory's, which has the same view.
 
-The power map of run signoff-10 is taken on release 1.2's routed layout (run
-power-5), with the workload's instance power of that run (188.4 mW). The
-hottest point lies at x 35 um, y 150 um (16.05 mW), 0.6 um east and 5.2 um
-south of the keep-out's centre, and the keep-out's own window holds 15.44 mW.
-The next hottest point more than one window away lies over the VCG FIFO memory
-(12.14 mW, 24% below). With windows of 60 to 100 um the hottest point lies 6 to
-26 um east and 15 to 30 um south of the keep-out's centre, towards the south
-FIFO, the east FIFO and the fabric logic, outside the keep-out.
+The power map of run signoff-12 is taken on release 1.3's routed layout (run
+fast-3), with the workload's instance power of that run (208.0 mW at the
+faster clock). The hottest point lies at x 35 um, y 150 um (17.62 mW), 0.6 um
+east and 4.6 um south of the keep-out's centre, and the keep-out's own window
+holds 16.67 mW. The next hottest point more than one window away lies at x
+260 um, y 35 um (13.78 mW, 22% below). With windows of 60 to 100 um the
+hottest point lies 6 to 26 um east and up to 20 um south of the keep-out's
+centre, towards the south FIFO, the east FIFO and the fabric logic, outside
+the keep-out. Release 1.2's map (run signoff-10) had the same hottest point
+at 16.05 mW.
 
 The routed layout of run pd-final-6, with the keep-out between the first two
 north bank pairs, fails the rule: its hottest point lies over the VCG FIFO
@@ -438,8 +440,8 @@ earliest one of the encapsulator's registers (233.5 ps), so the skew margin is
 20.2 ps. At FF the latest pin is again bank 0's clock (203.3 ps). Each
 region's insertion, its gate and the gate's enable slack are given in section
 Trunk plan from the routed layout. The gates cover 96.6% of the clk_line flops
-(run signoff-10). The slowest edge inside the trees was 68.8 ps at SS in
-release 1.2's layout (run power-5). It has not been read on run fast-3.
+(16,265 of 16,843, run signoff-12). The slowest edge inside the trees is
+74.1 ps at SS and 66.0 ps at FF (clock report of run signoff-12).
 
 Checks
 ------
