@@ -69,3 +69,4 @@ fast-2,2026-12-27,final,17.0,0.0,8.2,-,0,40708,103190
 fast-3,2026-12-27,final,16.7,0.0,9.7,-,0,40193,97057
 fast-4,2026-12-27,final,20.0,0.0,5.6,-,0,40709,103303
 signoff-12,2026-12-27,signoff --record,23.0,0.0,9.5,0,0,40193,97034
+signoff-13,2026-12-27,signoff --release,23.0,0.0,9.5,0,0,40193,97034
