@@ -1,19 +1,19 @@
 name,figure,value
 rosendale_gfp,bench_gfp_bytes_per_cycle,8
 rosendale_gfp,bench_map_latency_cycles,6
-rosendale_gfp,cell_area_um2,14957.8
-rosendale_gfp,core_area_um2,73700.4
-rosendale_gfp,die_area_um2,74902
+rosendale_gfp,cell_area_um2,14509.8
+rosendale_gfp,core_area_um2,73305.9
+rosendale_gfp,die_area_um2,74504.3
 rosendale_gfp,excepted_endpoints,18143
 rosendale_gfp,exceptions,20
-rosendale_gfp,hold_slack_ns,0.007505
-rosendale_gfp,max_delays_ns,0.8
+rosendale_gfp,hold_slack_ns,0.009473
+rosendale_gfp,max_delays_ns,1.514
 rosendale_gfp,period_ns,0.8037
-rosendale_gfp,power_mw,188.419
-rosendale_gfp,setup_slack_ns,0.030876
-rosendale_gfp,synth_cells,87703
+rosendale_gfp,power_mw,187.638
+rosendale_gfp,setup_slack_ns,0.112229
+rosendale_gfp,synth_cells,83182
 rosendale_gfp,timed_endpoints,77694
-rosendale_gfp,wire_length_um,1.04715e+06
+rosendale_gfp,wire_length_um,1.03785e+06
 rosendale_gfp_eco,bench_gfp_bytes_per_cycle,8
 rosendale_gfp_eco,bench_map_latency_cycles,6
 rosendale_gfp_eco,cell_area_um2,15599
