@@ -629,6 +629,9 @@ run fast-3's layout passes every check of timing, layout, logic, power and the
 goals, and every project script, but the bench fails test=one_vcg and
 test=flush at the faster clock, and coverage and mutants cannot run on a bench
 with a failing run. These items are open in ``tb/pending``, so release 1.3 is
-not signed off. Section Credit budget and the interface specification,
-section Credits, give the faster grade's credit figures. Every run is
-recorded in ``runs/``.
+not signed off at the faster grade. Section Credit budget and the interface
+specification, section Credits, give the faster grade's credit figures. The
+same layout passes the standard grade's configuration,
+``signoff/rosendale_gfp.toml``, with release 1.2's goals (run signoff-14), so
+release 1.3 is signed off at the standard grade. Every run is recorded in
+``runs/``.
