@@ -632,6 +632,7 @@ with a failing run. These items are open in ``tb/pending``, so release 1.3 is
 not signed off at the faster grade. Section Credit budget and the interface
 specification, section Credits, give the faster grade's credit figures. The
 same layout passes the standard grade's configuration,
-``signoff/rosendale_gfp.toml``, with release 1.2's goals (run signoff-14), so
-release 1.3 is signed off at the standard grade. Every run is recorded in
+``signoff/rosendale_gfp.toml``, with release 1.2's goals, in the record run
+signoff-14 and the release run signoff-15, so release 1.3 is signed off at the
+standard grade. Every run is recorded in
 ``runs/``.

@@ -71,3 +71,4 @@ fast-4,2026-12-27,final,20.0,0.0,5.6,-,0,40709,103303
 signoff-12,2026-12-27,signoff --record,23.0,0.0,9.5,0,0,40193,97034
 signoff-13,2026-12-27,signoff --release,23.0,0.0,9.5,0,0,40193,97034
 signoff-14,2026-12-27,signoff --record (standard grade),112.2,0.0,9.5,0,0,40193,97034
+signoff-15,2026-12-27,signoff --release (standard grade),112.2,0.0,9.5,0,0,40193,97034
