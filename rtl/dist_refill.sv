@@ -514,7 +514,7 @@ module dist_refill
   logic [NUM_VCG-1:0][3:0]                   unsent;
 
   // read the marks of the word being read; addresses past the VCGs' words hold none
-  assign read_in_fifo = read_address_q < 7'(FIFO_WORDS);
+  assign read_in_fifo = {1'b0, read_address_q} < 8'(FIFO_WORDS);
   assign read_end = read_in_fifo ? fifo_end[read_address_q] : 1'b0;
   assign read_end_byte = read_in_fifo ? fifo_end_byte[read_address_q] : 3'd0;
 
