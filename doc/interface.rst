@@ -182,8 +182,9 @@ Client stream (west)
      - 1
      - clk_fab
      - out 0.512
-     - the block takes the beat, low in reset, after a reset until every client's
-       free space has been reported, and while the ingress FIFO is full
+     - the block takes the beat, low in reset, after a reset until the fab side
+       holds every client's free space (see Resets), and while the ingress FIFO
+       is full
 
 Credits (west)
 --------------
@@ -610,14 +611,21 @@ and locks to the frame:
      - a sync
      - beat 0, go to VERIFY
    * - VERIFY
-     - the second sync
-     - its distance from the first becomes the spacing S, and it becomes beat 0
+     - the second sync after HUNT
+     - its distance from the first becomes the spacing S, it becomes beat 0, and
+       the read-ahead restarts
+   * - VERIFY
+     - the second sync after LOCK was lost, at the next predicted start
+     - S is measured again without a restart, it becomes beat 0, and LOCK needs
+       one more sync at spacing S
    * - VERIFY
      - a later sync at the predicted start, at spacing S
      - beat 0, go to LOCK
    * - VERIFY
-     - a later sync at another spacing
-     - the new distance becomes S, and it becomes beat 0
+     - a sync at another spacing, including one at a predicted start that
+       follows a predicted start without a sync
+     - its distance from the last sync becomes S, it becomes beat 0, and the
+       read-ahead restarts
    * - LOCK
      - a predicted start, S beats after the last
      - beat 0, with or without a sync
@@ -633,7 +641,9 @@ returns the distributor to HUNT.
 A sync that makes its beat beat 0 at a beat that was not predicted, and a sync that
 sets a new spacing, restart the calendar read-ahead. That sync beat and the 9 beats
 after it (10 beats, RESTART_FILL_BEATS) carry 0x00 in every lane, and no VCG's
-stream advances for them. The beat 10 beats after the sync is served again.
+stream advances for them. The beat 10 beats after the sync is served again. The
+read-ahead starts again at the calendar word of that beat, so the calendar cycle
+of a restart is not a full one for the flush rule (see Flush).
 
 The spacing S must be at least 32 beats. Shorter SONET frames are not supported,
 and an assertion in the RTL flags them.
@@ -656,10 +666,8 @@ an armed swap are kept.
   has no effect.
 - Swap: the swap is taken at the first such frame start after it is armed,
   whether or not the distributor is enabled, and from that beat on the new bank is
-  active. A frame start at which a calendar access uses the armed bank in the same
-  cycle does not take the swap, and the next predicted start does. The register
-  port performs one access at a time, so accesses from the ports do not meet a
-  swap in this way.
+  active. While a swap is armed, every calendar access is refused, so no access
+  from the ports delays a swap.
 - A realignment between the decision and its beat drops both with the read-ahead.
   The swap stays armed, and both are decided again at a later frame start.
 
@@ -702,6 +710,12 @@ s_axis ends in exactly one of four ways:
 
 The aborted GFP frame is cut where it stood. If the VCG gets timeslots again, they
 carry fill until the VCG is ready, and its stream then starts with an idle frame.
+The encapsulator writes one 8-byte word a cycle and each beat takes 8 bytes, so
+the VCG's FIFO and window (88 bytes) refill only in cycles that fill lanes or
+unassigned timeslots leave free. With every other timeslot carrying data, this
+takes from some tens to a few hundred of the VCG's own timeslots, which is about
+10 to 25 us for a VCG with one or two timeslots a calendar cycle. No bound is
+given.
 
 The flush does not move clients. Move the clients of a VCG to other VCGs before the
 swap that removes its timeslots. A client that is still on the VCG is picked again
@@ -784,8 +798,8 @@ performs the access in clk_line, where the registers are.
    * - 5
      - 3 more clk_line edges
      - The fields are copied and decoded, the access is performed, and the
-       acknowledge level rises. A calendar access adds 3 clk_line cycles for a
-       write or a refused access and 4 for a read.
+       acknowledge level rises. A calendar access other than a low-half write
+       adds 3 clk_line cycles for a write or a refused access and 4 for a read.
    * - 6
      - 2 to 3 clk_cfg edges, and the next edge
      - The acknowledge crosses into clk_cfg. On the next edge cfg_ack rises from a
@@ -804,8 +818,10 @@ performs the access in clk_line, where the registers are.
        returned to idle, which it learns through a second synchronizer.
 
 For a register access, cfg_ack rises on the 4th to 6th clk_cfg edge after C0, and
-for a calendar access on the 5th to 7th. It never rises later than the 8th edge
-unless a reset intervenes or the previous access still occupies the clk_line half.
+for a calendar access on the 5th to 7th. A write of CALb[w].0 only loads the
+holding register and is acknowledged as a register access, refused or not.
+cfg_ack never rises later than the 8th edge unless a reset intervenes or the
+previous access still occupies the clk_line half.
 cfg_ack rises and falls once for each request. cfg_rdata holds its value while
 cfg_ack is high and has no meaning for a write.
 
@@ -853,7 +869,7 @@ reset.
      - bank
      - 0
      - bank to make active at the next predicted frame start in LOCK, and a read
-       gives the last value written
+       gives the last value written, also after a write that does nothing
    * - 0x000C
      - STATUS
      - RO
@@ -1013,11 +1029,11 @@ Ports during and after a reset
    * - s_axis
      - tready is low while rst_fab_n or rst_line_n is in effect on the fab side. A
        beat that you offer waits.
-     - tready stays low until the block has reported every client's free space in
-       32 credit events, about 48 ns after both sides have left reset. A beat is
-       then taken in the first cycle with tready high. After a reset that included
-       rst_fab_n, the packet buffer has no credits until the block advertises
-       them.
+     - tready rises about 48 ns after both sides have left reset, once the fab
+       side holds every client's free space, and a beat is then taken in the
+       first cycle with tready high. After a reset that included rst_fab_n, the
+       packet buffer has no credits until the block advertises them (see Credits
+       after resets).
    * - fab_credit
      - fab_credit_valid is low.
      - Events may start in the first cycle after release.
@@ -1091,8 +1107,12 @@ survive rst_line_n and clear with rst_fab_n.
      - as without rst_cfg_n
 
 Because advertisements and top-ups are computed from the state after the reset, the
-invariant of the Credits section holds after any sequence of resets. A descriptor
-credit takes one event, so an advertisement of 8 descriptors takes at least 8 events.
+invariant of the Credits section holds after any sequence of resets. The block
+reports a client's free space in one event with all its free words and one
+descriptor, and each further descriptor in a later event, at most one event a
+clk_fab cycle. A client with nothing free gets no event. An advertisement of 8
+descriptors therefore takes 8 events, and some events go out when or after
+s_axis_tready rises. A client's beats wait for its credits in any case.
 
 
 Where requests meet
@@ -1116,7 +1136,8 @@ start of the clk_line cycle in which it performs the access.
        the distributor may still read. Wait for STATUS[1] to be 0 before you load
        the new standby bank.
    * - calendar access in the cycle in which a frame start would take the swap
-     - The swap waits for the next predicted frame start (see Enable and swap).
+     - Cannot delay the swap, which is taken at that frame start (see Enable and
+       swap).
    * - swap and enable due at the same frame start
      - Both take effect with the same beat.
    * - CAL_SWAP write in the cycle a swap is taken

@@ -212,11 +212,17 @@ of that frame, and STATUS changes when that beat reaches the request stage.
   comes without a sync, or when a sync comes at any other beat before the next
   predicted frame start.
 - Fill: after reset, and after a flush, a VCG is not ready. The encapsulator
-  fills its FIFO and the distributor fills its window regardless of the
-  calendar. The VCG becomes ready when its window (24 bytes) and its FIFO
-  (VCG_FIFO_DEPTH words) are full, and its lanes carry 0x00 until then.
+  fills its FIFO and the distributor fills its window without waiting for the
+  VCG's timeslots. The VCG becomes ready when its window (24 bytes) and its
+  FIFO (VCG_FIFO_DEPTH words) are full, and its lanes carry 0x00 until then.
   Readiness is taken when a calendar word is decoded, so a lane turns to data
   at a beat boundary.
+- Refill time: the encapsulator writes one word a cycle and the line takes one,
+  so a flushed VCG's 88 bytes refill only in cycles that fill lanes or
+  unassigned timeslots leave free. With every other timeslot carrying data this
+  takes some tens to a few hundred of the VCG's own timeslots, about 10 to
+  25 us for a VCG with one or two timeslots a calendar cycle. No bound is
+  given.
 
 Flush
 ~~~~~
