@@ -25,7 +25,15 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top rosendale_gfp {*}$sources
+# Set the top's parameters for a variant build
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach setting $::env(SYNTH_PARAMETERS) {
+        lappend parameters -parameter $setting
+        puts "synth: parameter $setting"
+    }
+}
+read_rtl -top rosendale_gfp {*}$parameters {*}$sources
 
 # Keep instantiated kit cells
 # The root muxes and regional gates are built by hand from kit cells, so they stay exactly as instantiated.
