@@ -25,8 +25,9 @@ Numbers that are parameters of the design:
      - Meaning
    * - NUM_VCG
      - 12
-     - number of VCGs, numbered 0 to NUM_VCG - 1 (12 to 16 work, and 12 fits the
-       slice's outline, see the design specification, section Number of VCGs)
+     - number of VCGs, numbered 0 to NUM_VCG - 1 (12 to 16 work, of which 12 and
+       16 are verified, and 12 fits the slice's outline, see the design
+       specification, section Number of VCGs)
    * - MAP_LATENCY
      - 6
      - clk_line cycles from map_req to its answer, at most 8, the same in all states

@@ -51,6 +51,10 @@ accepts. The RTL was frozen at 84,777 cells (run signoff-2), and the changes of 
 review after the freeze (design review DR-22 to DR-25) bring it to 87,726.
 
 The RTL works with settings from 12 to 16, with a FIFO of 8 words for each VCG.
+Sign-off and the layout use 12. The block is also built at 16 and run there by
+the project's own checks: the top-level testbench's runs at 8 seeds each (with
+its calendars spread over 16 VCGs), a flush test with frame ends in a VCG's
+window, and synthesis. Settings 13 to 15 are not checked.
 Settings from 17 to 20 give each VCG a FIFO of 6 words, which the window model shows
 running dry for a VCG that is read in every cycle (section Window size), so they
 are not supported as built. Only 12 fits the slice's outline: the die of 12 VCGs
