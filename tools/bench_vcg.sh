@@ -199,13 +199,13 @@ for index in "${!runs[@]}"; do
 done
 wait || true
 
-# Read the listed misses of this VCG count from signoff/pending
+# Read the listed misses of this VCG count from tb/pending
 misses=()
-if [[ -f signoff/pending ]]; then
+if [[ -f tb/pending ]]; then
     mapfile -t misses < <(awk -v prefix="bench-vcg$vcg/" 'index($1, prefix) == 1 { print substr($1, length(prefix) + 1) }' \
-        signoff/pending)
+        tb/pending)
 fi
-echo "bench_vcg: ${#misses[@]} runs listed as misses in signoff/pending"
+echo "bench_vcg: ${#misses[@]} runs listed as misses in tb/pending"
 
 # Count the results; a run without one has failed, and a listed miss must still fail
 passed=0
@@ -218,12 +218,12 @@ for run in "${runs[@]}"; do
         echo "bench_vcg: $run FAILED (no result)"
     elif [[ $(cat "$work/results/$run") == passed ]]; then
         if (( listed_miss )); then
-            echo "bench_vcg: $run FAILED (passes, but signoff/pending lists it as a miss; take its row out)"
+            echo "bench_vcg: $run FAILED (passes, but tb/pending lists it as a miss; take its row out)"
         else
             passed=$((passed + 1))
         fi
     elif (( listed_miss )); then
-        echo "bench_vcg: $run failed as listed in signoff/pending"
+        echo "bench_vcg: $run failed as listed in tb/pending"
         passed=$((passed + 1))
         listed_failures=$((listed_failures + 1))
     fi
@@ -233,7 +233,7 @@ done
 if (( ${#selected[@]} == 0 )); then
     for miss in "${misses[@]}"; do
         if ! printf '%s\n' "${runs[@]}" | grep -qxF "$miss"; then
-            echo "bench_vcg: FAIL, signoff/pending lists $miss, which is no run of this set"
+            echo "bench_vcg: FAIL, tb/pending lists $miss, which is no run of this set"
             missing=$((missing + 1))
         fi
     done
