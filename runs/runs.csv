@@ -72,3 +72,7 @@ signoff-12,2026-12-27,signoff --record,23.0,0.0,9.5,0,0,40193,97034
 signoff-13,2026-12-27,signoff --release,23.0,0.0,9.5,0,0,40193,97034
 signoff-14,2026-12-27,signoff --record (standard grade),112.2,0.0,9.5,0,0,40193,97034
 signoff-15,2026-12-27,signoff --release (standard grade),112.2,0.0,9.5,0,0,40193,97034
+vcg16-flush-1,2026-12-28,flush test at NUM_VCG = 16,,,,,,,
+vcg16-bench-1,2026-12-28,bench at NUM_VCG = 16,,,,,,,
+vcg16-synth-1,2026-12-28,synth at NUM_VCG = 16,,,,,,38538,95484
+ci-1,2026-12-28,ci (make ci in a clean checkout),,,,,,,
