@@ -638,5 +638,8 @@ specification, section Credits, give the faster grade's credit figures. The
 same layout passes the standard grade's configuration,
 ``signoff/rosendale_gfp.toml``, with release 1.2's goals, in the record run
 signoff-14 and the release run signoff-15, so release 1.3 is signed off at the
-standard grade. Every run is recorded in
+standard grade. On the RTL with the ABORTED mend, which gives the same netlist,
+the record run signoff-16 at the faster grade repeats signoff-12's verdict and
+figures, and the record run signoff-17 and the release run signoff-18 repeat
+the standard grade's. Every run is recorded in
 ``runs/``.

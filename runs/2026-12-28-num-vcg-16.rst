@@ -79,7 +79,9 @@ a copy differing only in the instance's parameter failed test=abort_tail at
 seeds 2, 3 and 4 (ABORTED 7, 6 and 5 for 13, 13 and 12 frames) and passed at
 seed 1, the only seed of its design file. A probe over seeds 2 to 25 at 12
 failed 17 of them. The runs at 16 stay in as misses listed in
-``tb/pending``, which the script holds to failing.
+``tb/pending``, which the script holds to failing: with a row added for seed
+5, which passes, it ended ``0 passed, 4 listed misses, 1 failed`` and exit
+1.
 
 Whether a client's frames must reach map_data in order across a move, or only
 on each VCG, is not settled by the specification ("A client's frames go out

@@ -78,3 +78,5 @@ vcg16-synth-1,2026-12-28,synth at NUM_VCG = 16,,,,,,38538,95484
 ci-1,2026-12-28,ci (make ci in a clean checkout),,,,,,,
 signoff-16,2026-12-28,signoff --record,23.0,0.0,9.5,0,0,40193,97034
 signoff-17,2026-12-28,signoff --record (standard grade),112.2,0.0,9.5,0,0,40193,97034
+ci-2,2026-12-28,ci (make ci in a clean checkout),,,,,,,
+signoff-18,2026-12-28,signoff --release (standard grade),112.2,0.0,9.5,0,0,40193,97034
