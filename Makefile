@@ -80,10 +80,11 @@ synth-vcg16:
 	SYNTH_PARAMETERS=NUM_VCG=16 $(SYNTHESIZE) build/vcg16 $(SYNTH_SOURCES) 2>&1 | tee build/vcg16/synth.log
 	test -s build/vcg16/synth.v && grep -qx "synth: parameter NUM_VCG=16" build/vcg16/synth.log
 
-# Reference model against its known answers
+# Reference model against its known answers, and mutants of its rule for frame order across CLIENT moves
 .PHONY: model-selftest
 model-selftest:
 	model/selftest.sh
+	python3 model/order_mutants.py --jobs 4
 
 # Continuous integration: function, model self-test, flow through placement and its checks
 .PHONY: ci

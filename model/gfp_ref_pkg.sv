@@ -180,6 +180,11 @@ package gfp_ref_pkg;
     bit started;
     bit done;
     bit received;
+    // VCGs that the frame may still come out on after later frames of its client came out on another VCG,
+    // and VCGs on which it can no longer come out; a frame once held comes out only on a VCG it is held for
+    bit [31:0] held;
+    bit [31:0] ruled_out;
+    bit was_held;
 
     function new(int client, int seq, int length, frame_kind_t kind, Prng prng);
       int data_beats;
@@ -669,6 +674,8 @@ package gfp_ref_pkg;
     realtime done_times[NUM_CLIENTS][$];
     int delivered_of[NUM_CLIENTS];
     longint previous_start[32];
+    realtime stop_time[32];
+    longint late_frames;
     longint index_mark[32][$];
     realtime time_mark[32][$];
 
@@ -684,6 +691,7 @@ package gfp_ref_pkg;
       wrr_margin = 200.0;
       wrr_lead = 128;
       foreach (previous_start[v]) previous_start[v] = -1;
+      foreach (stop_time[v]) stop_time[v] = -1.0;
       foreach (delivered_of[c]) delivered_of[c] = 0;
       foreach (config_used[c]) config_used[c] = -1;
       pick_lead = 128;
@@ -709,8 +717,9 @@ package gfp_ref_pkg;
       config_enable[client].push_back(enable);
     endfunction
 
-    // a line reset returns every client to VCG 0, disabled
+    // a line reset returns every client to VCG 0, disabled, and every VCG's stream stops at it
     function void configure_reset(realtime now);
+      foreach (stop_time[v]) stop_time[v] = now;
       foreach (config_vcg[c]) configure(c, 0, 0, now, now);
     endfunction
 
@@ -721,6 +730,10 @@ package gfp_ref_pkg;
     // every VCG stream stops, as at a line reset
     function void stop_all();
       foreach (receiver[v]) receiver[v].stop(1);
+      foreach (owed[c]) foreach (owed[c][i]) begin
+        owed[c][i].ruled_out |= owed[c][i].held;
+        owed[c][i].held = '0;
+      end
       was_enabled = 0;
       last_cal_id = -1;
       skipping = 0;
@@ -754,7 +767,10 @@ package gfp_ref_pkg;
         for (int v = 0; v < num_vcg; v++) begin
           int slots_before = previous.slots_of(v, num_vcg);
           int slots_after = calendar.slots_of(v, num_vcg);
-          if (slots_before > 0 && slots_after == 0) receiver[v].stop(0);
+          if (slots_before > 0 && slots_after == 0) begin
+            receiver[v].stop(0);
+            vcg_stopped(v, now);
+          end
           if (slots_before == 0 && slots_after > 0) receiver[v].restart(0, 1);
         end
         last_cal_id = info.cal_id;
@@ -911,65 +927,195 @@ package gfp_ref_pkg;
       return 0.0;
     endfunction
 
+    // A VCG's stream stops when it loses every timeslot: the frames picked for it that have not come out are
+    // flushed, so a frame held for it can no longer come out there.
+    function void vcg_stopped(int vcg, realtime now);
+      stop_time[vcg] = now;
+      foreach (owed[c]) foreach (owed[c][i]) begin
+        if (owed[c][i].held[vcg]) begin
+          owed[c][i].held[vcg] = 1'b0;
+          owed[c][i].ruled_out[vcg] = 1'b1;
+        end
+      end
+    endfunction
+
+    // A frame can finish on the VCG it was picked for after later frames of its client, picked once a CLIENT
+    // write had moved the client, have come out on the new VCG. When a frame came out on vcg under setting
+    // hi, the earlier frames that it skipped may still come out on the VCG of a setting from lo to hi - 1,
+    // other than vcg, that they can have been picked under: the write after that setting acknowledged after
+    // the frame's last beat was taken, and the VCG's stream has not stopped since that write acknowledged.
+    function bit [31:0] old_vcgs(ClientFrame frame, int client, int vcg, int lo, int hi);
+      bit [31:0] vcgs = '0;
+      if (!frame.done || frame.fate == FATE_LOST) return vcgs;
+      if (lo < 0) lo = 0;
+      if (hi < 0 || hi >= config_vcg[client].size()) hi = config_vcg[client].size() - 1;
+      for (int j = lo; j < hi; j++) begin
+        int old_vcg = config_vcg[client][j];
+        if (!config_enable[client][j] || old_vcg == vcg || old_vcg >= num_vcg) continue;
+        if (frame.ruled_out[old_vcg]) continue;
+        if (config_ack[client][j + 1] <= frame.done_time) continue;
+        if (stop_time[old_vcg] >= config_ack[client][j + 1]) continue;
+        vcgs[old_vcg] = 1'b1;
+      end
+      return vcgs;
+    endfunction
+
+    // a frame that can no longer come out leaves the books as its fate says
+    function void settle_missing(int client, ClientFrame frame, int vcg);
+      case (frame.fate)
+        FATE_DELIVER: error($sformatf("%s is missing from VCG %0d's stream", frame.name(), vcg));
+        FATE_MAYBE: missing_maybe++;
+        FATE_ABORTABLE: missing_abortable++;
+        default: ;
+      endcase
+      remove_owed(client, frame);
+    endfunction
+
+    function void remove_owed(int client, ClientFrame frame);
+      foreach (owed[client][i]) begin
+        if (owed[client][i] == frame) begin
+          owed[client].delete(i);
+          break;
+        end
+      end
+    endfunction
+
+    // frames skipped by a frame that came out on vcg under setting hi: held for an old VCG, or missing
+    function void settle_skipped(int client, ClientFrame skipped[$], int vcg, int lo, int hi, bit hold);
+      foreach (skipped[i]) begin
+        bit [31:0] vcgs = hold ? old_vcgs(skipped[i], client, vcg, lo, hi) : '0;
+        if (vcgs != 0) begin
+          skipped[i].held = vcgs;
+          skipped[i].was_held = 1;
+        end else begin
+          settle_missing(client, skipped[i], vcg);
+        end
+      end
+    endfunction
+
+    // frames once held that can no longer come out on any VCG
+    function void settle_dead(int client, int vcg);
+      ClientFrame dead[$];
+      foreach (owed[client][i]) if (owed[client][i].was_held && owed[client][i].held == 0) dead.push_back(owed[client][i]);
+      foreach (dead[i]) settle_missing(client, dead[i], vcg);
+    endfunction
+
+    // index of the first frame at or after position that was never held for an old VCG, or -1
+    function int next_unheld(int client, int position);
+      for (int i = position; i < owed[client].size(); i++) if (!owed[client][i].was_held) return i;
+      return -1;
+    endfunction
+
+    // A frame held for vcg comes out there. The frames held for vcg keep their order on it, and the frame is
+    // taken for the first one with its payload, so that it is not taken for a later frame of the same bytes
+    // on the client's new VCG. Frames held for vcg ahead of it did not go out on vcg.
+    function bit deliver_held(int vcg, int cid, byte_q payload, realtime first, longint first_index);
+      ClientFrame frame;
+      int found = -1;
+      foreach (owed[cid][i]) begin
+        if (owed[cid][i].held[vcg] && owed[cid][i].same_payload(payload) && owed[cid][i].fate != FATE_LOST) begin
+          found = i;
+          break;
+        end
+      end
+      if (found < 0) return 0;
+      for (int i = 0; i < found; i++) begin
+        if (owed[cid][i].held[vcg]) begin
+          owed[cid][i].held[vcg] = 1'b0;
+          owed[cid][i].ruled_out[vcg] = 1'b1;
+        end
+      end
+      frame = owed[cid][found];
+      owed[cid].delete(found);
+      frame.held = '0;
+      frame.received = 1;
+      late_frames++;
+      if (wrr_on) wrr_step(vcg, cid, first_index);
+      delivered_of[cid]++;
+      if (disabled_for(cid, first) > disabled_limit)
+        error($sformatf("%s started %0.1f ns after its client was disabled", frame.name(), disabled_for(cid, first)));
+      return 1;
+    endfunction
+
     function void deliver(int vcg, int cid, byte_q payload, realtime first, realtime last, longint first_index);
       ClientFrame head;
+      ClientFrame skipped[$];
       realtime floor;
+      int used;
+      int setting;
+      int position = 0;
       if (cid >= NUM_CLIENTS) begin
         error($sformatf("VCG %0d: CID %0d is not a client", vcg, cid));
         return;
       end
       delivered++;
       delivered_by_vcg[vcg]++;
-      while (owed[cid].size() > 0) begin
-        head = owed[cid][0];
+      settle_dead(cid, vcg);
+      if (deliver_held(vcg, cid, payload, first, first_index)) begin
+        settle_dead(cid, vcg);
+        return;
+      end
+      used = config_used[cid];
+      while (1) begin
+        position = next_unheld(cid, position);
+        if (position < 0) break;
+        head = owed[cid][position];
         if (head.same_payload(payload) && head.fate != FATE_LOST) begin
-          void'(owed[cid].pop_front());
+          owed[cid].delete(position);
           head.received = 1;
           if (wrr_on) wrr_step(vcg, cid, first_index);
           delivered_of[cid]++;
           floor = pick_floor(vcg);
-          if (setting_used(cid, vcg, head.done_time, floor, first) < 0)
+          setting = setting_used(cid, vcg, head.done_time, floor, first);
+          if (setting < 0)
             error($sformatf("%s came out on VCG %0d at %0.1f ns (taken %0.1f ns, picked after %0.1f ns), which no CLIENT setting allows in frame order (from setting %0d of%s)",
                             head.name(), vcg, first, head.done_time, floor, config_used[cid], settings_text(cid)));
           if (disabled_for(cid, first) > disabled_limit)
             error($sformatf("%s started %0.1f ns after its client was disabled", head.name(),
                             disabled_for(cid, first)));
+          // frames held for this VCG are ahead of this one in the client's order, so they did not go out on it
+          for (int i = 0; i < position; i++) begin
+            if (owed[cid][i].held[vcg]) begin
+              owed[cid][i].held[vcg] = 1'b0;
+              owed[cid][i].ruled_out[vcg] = 1'b1;
+            end
+          end
+          settle_skipped(cid, skipped, vcg, used, setting, 1'b1);
+          settle_dead(cid, vcg);
           return;
         end
         if (head.same_payload(payload)) begin
+          settle_skipped(cid, skipped, vcg, used, -1, 1'b0);
           error($sformatf("%s came out although it must be lost", head.name()));
-          void'(owed[cid].pop_front());
+          remove_owed(cid, head);
           return;
         end
         if (head.fate == FATE_DELIVER) begin
           int found = -1;
-          for (int j = 1; j < owed[cid].size() && j < 64; j++) begin
+          int seen = 0;
+          for (int j = position + 1; j < owed[cid].size() && seen < 63; j++) begin
+            if (owed[cid][j].was_held) continue;
+            seen++;
             if (owed[cid][j].same_payload(payload) && owed[cid][j].fate != FATE_LOST) begin
               found = j;
               break;
             end
           end
           if (found < 0) begin
+            settle_skipped(cid, skipped, vcg, used, -1, 1'b0);
             error($sformatf("VCG %0d: frame of client %0d (%0d bytes, first bytes %02x %02x %02x) matches no frame owed, next owed is %s",
                             vcg, cid, payload.size(), payload.size() > 0 ? payload[0] : 0,
                             payload.size() > 1 ? payload[1] : 0, payload.size() > 2 ? payload[2] : 0, head.name()));
             return;
           end
-          for (int j = 0; j < found; j++) begin
-            case (owed[cid][0].fate)
-              FATE_DELIVER: error($sformatf("%s is missing from VCG %0d's stream", owed[cid][0].name(), vcg));
-              FATE_MAYBE: missing_maybe++;
-              FATE_ABORTABLE: missing_abortable++;
-              default: ;
-            endcase
-            void'(owed[cid].pop_front());
-          end
+          for (int j = position; j < found; j++) if (!owed[cid][j].was_held) skipped.push_back(owed[cid][j]);
+          position = found;
           continue;
         end
-        if (head.fate == FATE_MAYBE) missing_maybe++;
-        if (head.fate == FATE_ABORTABLE) missing_abortable++;
-        void'(owed[cid].pop_front());
+        skipped.push_back(head);
+        position++;
       end
+      settle_skipped(cid, skipped, vcg, used, -1, 1'b0);
       error($sformatf("VCG %0d: frame of client %0d (%0d bytes) was never sent", vcg, cid, payload.size()));
     endfunction
 
@@ -989,6 +1135,8 @@ package gfp_ref_pkg;
 
     // settle frames that may be missing once nothing more can come
     function void close_books();
+      $display("far end: %0d frames came out on the VCG they were picked for after later frames of their client on a new VCG",
+               late_frames);
       foreach (owed[c]) begin
         ClientFrame keep[$];
         foreach (owed[c][i]) begin

@@ -182,6 +182,199 @@ module gfp_ref_selftest;
     $fclose(handle);
   endtask
 
+  function automatic void expect_count(string what, longint got, longint want);
+    checked++;
+    if (got != want) begin
+      failed++;
+      $display("MISMATCH %s\n  model    %0d\n  expected %0d", what, got, want);
+    end
+  endfunction
+
+  function automatic void expect_errors(string what, GfpChecker far_end, bit want);
+    checked++;
+    if ((far_end.errors != 0) != want) begin
+      failed++;
+      $display("MISMATCH %s: %0d errors, expected %s", what, far_end.errors, want ? "some" : "none");
+      foreach (far_end.messages[i]) $display("  %s", far_end.messages[i]);
+    end
+  endfunction
+
+  // a client frame taken whole on s_axis at the given time
+  function automatic ClientFrame taken(GfpChecker far_end, int client, int seq, int length, realtime done_time,
+                                       Prng prng);
+    ClientFrame frame = new(client, seq, length, KIND_NORMAL, prng);
+    frame.started = 1;
+    frame.done = 1;
+    frame.done_time = done_time;
+    far_end.expect_frame(frame);
+    return frame;
+  endfunction
+
+  function automatic void out(GfpChecker far_end, int vcg, ClientFrame frame, realtime first);
+    far_end.deliver(vcg, frame.client, frame.payload, first, first + 10.0, 0);
+  endfunction
+
+  // a client's frame order across a CLIENT write that moves it to another VCG
+  task automatic check_order();
+    Prng prng = new(3);
+    GfpChecker far_end;
+    ClientFrame f[$];
+    $display("checking frame order across CLIENT moves");
+
+    // a frame picked for the old VCG finishes after later frames on the new one
+    far_end = new(NUM_VCG);
+    far_end.configure(0, 0, 1, 0.0, 10.0);
+    f.delete();
+    for (int i = 0; i < 4; i++) f.push_back(taken(far_end, 0, i, 64, 100.0 + 10.0 * i, prng));
+    out(far_end, 0, f[0], 200.0);
+    far_end.configure(0, 1, 1, 300.0, 310.0);
+    out(far_end, 1, f[2], 400.0);
+    out(far_end, 1, f[3], 410.0);
+    out(far_end, 0, f[1], 500.0);
+    expect_errors("old VCG's frame after the new VCG's", far_end, 0);
+    expect_count("frames late on the old VCG", far_end.late_frames, 1);
+    expect_count("frames still owed", far_end.outstanding(0), 0);
+
+    // one-byte frames carry the same payload: the late frame on the old VCG is the one held for it
+    far_end = new(NUM_VCG);
+    far_end.configure(2, 0, 1, 0.0, 10.0);
+    f.delete();
+    f.push_back(taken(far_end, 2, 0, 1, 100.0, prng));
+    f.push_back(taken(far_end, 2, 1, 3, 110.0, prng));
+    f.push_back(taken(far_end, 2, 2, 1, 400.0, prng));
+    far_end.configure(2, 1, 1, 300.0, 310.0);
+    out(far_end, 1, f[1], 500.0);
+    out(far_end, 1, f[2], 520.0);
+    out(far_end, 0, f[0], 600.0);
+    expect_errors("same payload, new VCG first", far_end, 0);
+    expect_count("frames still owed, same payload, new VCG first", far_end.outstanding(0), 0);
+    far_end = new(NUM_VCG);
+    far_end.configure(2, 0, 1, 0.0, 10.0);
+    f.delete();
+    f.push_back(taken(far_end, 2, 0, 1, 100.0, prng));
+    f.push_back(taken(far_end, 2, 1, 3, 110.0, prng));
+    f.push_back(taken(far_end, 2, 2, 1, 400.0, prng));
+    far_end.configure(2, 1, 1, 300.0, 310.0);
+    out(far_end, 1, f[1], 500.0);
+    out(far_end, 0, f[0], 510.0);
+    out(far_end, 1, f[2], 520.0);
+    expect_errors("same payload, old VCG first", far_end, 0);
+    expect_count("late frames, same payload", far_end.late_frames, 1);
+    expect_count("frames still owed, same payload, old VCG first", far_end.outstanding(0), 0);
+
+    // a held frame that the old VCG's flush takes counts as aborted
+    far_end = new(NUM_VCG);
+    far_end.configure(3, 0, 1, 0.0, 10.0);
+    f.delete();
+    for (int i = 0; i < 3; i++) f.push_back(taken(far_end, 3, i, 64, 100.0 + 10.0 * i, prng));
+    far_end.configure(3, 1, 1, 300.0, 310.0);
+    foreach (f[i]) f[i].fate = FATE_ABORTABLE;
+    out(far_end, 1, f[2], 400.0);
+    far_end.vcg_stopped(0, 450.0);
+    far_end.close_books();
+    expect_errors("flushed frames held for the old VCG", far_end, 0);
+    expect_count("aborted frames held for the old VCG", far_end.missing_abortable, 2);
+
+    // bad inputs: each must be found
+    // two frames swapped on one VCG without a move
+    far_end = new(NUM_VCG);
+    far_end.configure(4, 2, 1, 0.0, 10.0);
+    f.delete();
+    for (int i = 0; i < 2; i++) f.push_back(taken(far_end, 4, i, 64, 100.0 + 10.0 * i, prng));
+    out(far_end, 2, f[1], 400.0);
+    out(far_end, 2, f[0], 410.0);
+    expect_errors("frames swapped on one VCG", far_end, 1);
+
+    // a late frame on the old VCG after the old VCG's stream stopped
+    far_end = new(NUM_VCG);
+    far_end.configure(5, 3, 1, 0.0, 10.0);
+    f.delete();
+    for (int i = 0; i < 2; i++) f.push_back(taken(far_end, 5, i, 64, 100.0 + 10.0 * i, prng));
+    far_end.configure(5, 4, 1, 300.0, 310.0);
+    out(far_end, 4, f[1], 400.0);
+    far_end.vcg_stopped(3, 450.0);
+    out(far_end, 3, f[0], 500.0);
+    expect_errors("late frame after the old VCG stopped", far_end, 1);
+
+    // two frames swapped on one VCG across a write that keeps the VCG
+    far_end = new(NUM_VCG);
+    far_end.configure(11, 2, 1, 0.0, 10.0);
+    f.delete();
+    f.push_back(taken(far_end, 11, 0, 64, 100.0, prng));
+    far_end.configure(11, 2, 1, 300.0, 310.0);
+    f.push_back(taken(far_end, 11, 1, 64, 400.0, prng));
+    out(far_end, 2, f[1], 500.0);
+    out(far_end, 2, f[0], 510.0);
+    expect_errors("frames swapped on one VCG across a write", far_end, 1);
+
+    // a late frame on a VCG that the client had before the setting of its last frame in order
+    far_end = new(NUM_VCG);
+    far_end.configure(12, 5, 1, 0.0, 10.0);
+    f.delete();
+    for (int i = 0; i < 3; i++) f.push_back(taken(far_end, 12, i, 64, 100.0 + 10.0 * i, prng));
+    far_end.configure(12, 6, 1, 300.0, 310.0);
+    out(far_end, 6, f[0], 400.0);
+    far_end.configure(12, 7, 1, 500.0, 510.0);
+    out(far_end, 7, f[2], 600.0);
+    out(far_end, 5, f[1], 700.0);
+    expect_errors("late frame on a VCG before the last frame's setting", far_end, 1);
+
+    // a late frame on the old VCG whose stream stopped before the later frame came out on the new VCG
+    far_end = new(NUM_VCG);
+    far_end.configure(10, 0, 1, 0.0, 10.0);
+    f.delete();
+    for (int i = 0; i < 2; i++) f.push_back(taken(far_end, 10, i, 64, 100.0 + 10.0 * i, prng));
+    far_end.configure(10, 1, 1, 300.0, 310.0);
+    f[0].fate = FATE_ABORTABLE;
+    far_end.vcg_stopped(0, 350.0);
+    out(far_end, 1, f[1], 400.0);
+    expect_count("frame flushed before the new VCG's frame", far_end.missing_abortable, 1);
+    out(far_end, 0, f[0], 500.0);
+    expect_errors("late frame after a stop before the new VCG's frame", far_end, 1);
+
+    // a late frame on a VCG that the client never had
+    far_end = new(NUM_VCG);
+    far_end.configure(6, 5, 1, 0.0, 10.0);
+    f.delete();
+    for (int i = 0; i < 2; i++) f.push_back(taken(far_end, 6, i, 64, 100.0 + 10.0 * i, prng));
+    far_end.configure(6, 6, 1, 300.0, 310.0);
+    out(far_end, 6, f[1], 400.0);
+    out(far_end, 7, f[0], 500.0);
+    expect_errors("late frame on a VCG the client never had", far_end, 1);
+
+    // a late frame taken after the move's cfg_ack, which must have used the new VCG
+    far_end = new(NUM_VCG);
+    far_end.configure(7, 0, 1, 0.0, 10.0);
+    far_end.configure(7, 1, 1, 50.0, 60.0);
+    f.delete();
+    for (int i = 0; i < 2; i++) f.push_back(taken(far_end, 7, i, 64, 100.0 + 10.0 * i, prng));
+    out(far_end, 1, f[1], 400.0);
+    out(far_end, 0, f[0], 500.0);
+    expect_errors("late frame taken after the move", far_end, 1);
+
+    // a frame held for the old VCG that never comes out stays owed
+    far_end = new(NUM_VCG);
+    far_end.configure(8, 0, 1, 0.0, 10.0);
+    f.delete();
+    for (int i = 0; i < 2; i++) f.push_back(taken(far_end, 8, i, 64, 100.0 + 10.0 * i, prng));
+    far_end.configure(8, 1, 1, 300.0, 310.0);
+    out(far_end, 1, f[1], 400.0);
+    expect_errors("held frame not yet out", far_end, 0);
+    expect_count("held frame never out", far_end.outstanding(0), 1);
+
+    // the late frame on the old VCG comes after a later frame on that VCG
+    far_end = new(NUM_VCG);
+    far_end.configure(9, 0, 1, 0.0, 10.0);
+    f.delete();
+    for (int i = 0; i < 3; i++) f.push_back(taken(far_end, 9, i, 64, 100.0 + 10.0 * i, prng));
+    far_end.configure(9, 1, 1, 300.0, 310.0);
+    out(far_end, 1, f[1], 400.0);
+    far_end.configure(9, 0, 1, 420.0, 430.0);
+    out(far_end, 0, f[2], 500.0);
+    out(far_end, 0, f[0], 510.0);
+    expect_errors("late frame behind a later frame on the old VCG", far_end, 1);
+  endtask
+
   initial begin
     void'($value$plusargs("cases=%s", cases_dir));
     check_headers();
@@ -189,6 +382,7 @@ module gfp_ref_selftest;
     check_frames("frame_sequence.txt");
     check_calendar();
     check_wrr();
+    check_order();
     $display("%0d passed, %0d failed", checked - failed, failed);
     if (checked == 0 || failed != 0) $fatal(1, "model self-test failed");
     $finish;
