@@ -551,7 +551,9 @@ order and wrapping from 31 to 0, and the count becomes 1. A weight of 0 counts a
 After rst_line_n each VCG's last client is 31, so the first search starts at
 client 0, and its count is 0.
 
-A client's frames go out in the order they arrived. The VCG, enable and weight are
+On each VCG, a client's frames go out in the order they arrived. After a CLIENT
+write moves the client, its frames on the new VCG can leave before those picked for
+the old VCG have left it. The VCG, enable and weight are
 read when one of the client's frames is picked. A frame that is picked or in
 progress finishes on the VCG it was picked for. A client with a VCG number of
 NUM_VCG or more is never picked.

@@ -80,3 +80,4 @@ signoff-16,2026-12-28,signoff --record,23.0,0.0,9.5,0,0,40193,97034
 signoff-17,2026-12-28,signoff --record (standard grade),112.2,0.0,9.5,0,0,40193,97034
 ci-2,2026-12-28,ci (make ci in a clean checkout),,,,,,,
 signoff-18,2026-12-28,signoff --release (standard grade),112.2,0.0,9.5,0,0,40193,97034
+frame-order-function,2026-12-28,function (standard grade: bench 17 of 17; coverage 100% lines and 98.8% branches; mutants 29 of 30),,,,,,,
