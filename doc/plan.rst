@@ -641,5 +641,7 @@ signoff-14 and the release run signoff-15, so release 1.3 is signed off at the
 standard grade. On the RTL with the ABORTED mend, which gives the same netlist,
 the record run signoff-16 at the faster grade repeats signoff-12's verdict and
 figures, and the record run signoff-17 and the release run signoff-18 repeat
-the standard grade's. Every run is recorded in
+the standard grade's. With the reference model's checker taking a client's
+frames in order on each VCG (interface specification, section Scheduling),
+the release run signoff-19 repeats them again. Every run is recorded in
 ``runs/``.

@@ -87,7 +87,12 @@ test=abort_tail at 16 are gone, since those runs now pass.
 
 ``make function`` (sign-off's lock, design, bench, mutants and coverage
 checks with the standard grade's configuration) passed on the new checker:
-see the table in ``runs/runs.csv`` (row frame-order-function).
+bench 17 of 17, 100% of lines and 98.8% of branches, 29 of 30 mutants caught
+with the same survivor as before (``rtl/dist_refill.sv:532``), and
+bench_gfp_bytes_per_cycle 8 (row frame-order-function of ``runs/runs.csv``).
+``make function-fast`` ended SIGNOFF PARTIAL with only the listed items open:
+test=one_vcg and test=flush fail at 714.45 ps, and with them coverage and
+mutants (row frame-order-function-fast).
 
 What was not checked
 --------------------

@@ -81,3 +81,6 @@ signoff-17,2026-12-28,signoff --record (standard grade),112.2,0.0,9.5,0,0,40193,
 ci-2,2026-12-28,ci (make ci in a clean checkout),,,,,,,
 signoff-18,2026-12-28,signoff --release (standard grade),112.2,0.0,9.5,0,0,40193,97034
 frame-order-function,2026-12-28,function (standard grade: bench 17 of 17; coverage 100% lines and 98.8% branches; mutants 29 of 30),,,,,,,
+ci-3,2026-12-28,ci (make ci in a clean checkout),,,,,,,
+frame-order-function-fast,2026-12-28,function (faster grade: SIGNOFF PARTIAL; open only test=one_vcg and test=flush with coverage and mutants; as listed),,,,,,,
+signoff-19,2026-12-28,signoff --release (standard grade),112.2,0.0,9.5,0,0,40193,97034
