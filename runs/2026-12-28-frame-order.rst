@@ -58,9 +58,12 @@ keeps the VCG and on a setting before the last frame's were added, and they
 kill them. A mutant that matched a frame once held in frame order survived
 as well. It was dropped from the list, because the frames that it would match
 are settled as missing before each match, which makes it equal to the model.
-The model of f29aef6 fails the self-test's four passing orders and the held
-frame, where it reported one client's frame 1 "missing from VCG 1's stream"
-and then "never sent".
+The model of f29aef6 lacks two of the self-test's calls, so its run counted
+all delivered frames for the late ones and stopped the receiver for a stream
+stop. It failed 7 of 55 checks: three of the four orders that must pass (the
+flushed held frames pass, since it counts them as aborted too), the held frame
+that must stay owed, and the two late counts. In the first order it reported
+client 0's frame 1 "missing from VCG 1's stream" and then "never sent".
 
 Runs
 ----
